@@ -1,6 +1,14 @@
 level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,run
 lane,synth,,,,,,1921,sizing
+seq,synth,,,,,,10205,sizing
 lane,place,-105.5,-112719,1.9,0,,2063,lane-place-1
 lane,place,-4.6,-150,2.0,0,,2071,lane-place-2
 lane,place,112.4,0,2.0,0,,2056,lane-place-3
-seq,place,-717.4,-2629653,-9.4,,,9437,seq-place-1
+seq,place,-717.4,-2629653,-9.4,0,,9437,seq-place-1
+top,place,,,,,,,top-place-1
+top,place,,,,,,,top-place-2
+top,place,,,,,,,top-place-3
+top,place,-920.4,,,,,,top-place-4
+top,place,,,,,,,top-place-5
+top,place,-503.0,-162669,2.2,0,,4437,top-place-6
+seq,place,-753.2,-3988170,-9.3,0,,11991,seq-place-2

@@ -72,10 +72,13 @@ for the compare logic and two columns of 26.1 um between the facing pairs.
 Sequencer
 ---------
 
-The sequencer synthesizes to 66,021 cells with 8,632 flops and 7,987 um2 of
-cell area, three times the planned 21,000 cells. Most of it is the
-pending-probe queue, the rule unit and the beat tracker. Its outline is
-derived from that size, as tall as the west column of the top allows.
+The first complete sequencer RTL synthesized to 66,021 cells with 8,632
+flops and 7,987 um2 of cell area, three times the planned 21,000 cells. In a
+hierarchical synthesis of it, the pending-probe queue had 28,857 cells, the
+rule unit 9,642 and the beat tracker 9,493. The present RTL synthesizes to
+87,130 cells with 10,427 flops and 10,205 um2, and the outline is derived
+from that. It stands upright in the
+west column of the top.
 
 .. list-table::
    :header-rows: 1
@@ -83,24 +86,24 @@ derived from that size, as tall as the west column of the top allows.
    * - Item
      - Sequencer
    * - Cell area at synthesis
-     - 7,987 um2
-   * - Scan replacement (8,632 flops)
-     - 629 um2
+     - 10,205 um2
+   * - Scan replacement (10,427 flops)
+     - 760 um2
    * - Growth to the routed design (15%)
-     - 1,292 um2
+     - 1,645 um2
    * - fakeram7_128x64 (16.72 x 21.6 um) and six fakeregfile_128x64 (8.36 x 33.6 um)
      - 2,047 um2
    * - Total at 54% utilization
-     - 22,139 um2 of core
-   * - Core (2,241 sites by 672 rows)
-     - 121.014 x 181.440 um, 1:1.50, 54.4%
+     - 27,142 um2 of core
+   * - Core (2,491 sites by 748 rows)
+     - 134.514 x 201.960 um, 1:1.50, 54.0%
    * - Die (1.08 um margin on every side)
-     - 123.174 x 183.600 um
+     - 136.674 x 204.120 um
 
 The six register files take 33.6 um of the height along the north edge, in
-three facing pairs around columns of 23.6 um. The rule RAM stands on the
-west edge below them, and the 124 um of west edge under it carry the fetch
-and free pins.
+three facing pairs around columns of 28.1 um. The rule RAM stands on the west
+edge below them, and the 145 um of west edge under it carry the fetch, free
+and report pins.
 
 Top
 ---
@@ -141,25 +144,31 @@ settings.
      - 48
 
 These six modules alone come to 24,100 cells against the plan's 12,000. The
-segment region holds the input stage, the history and the cutter: 3,224 um2
-of cells, 405 um2 more for scan, and 15% growth give 4,173 um2, which needs
-7,000 um2 of region at the placement density of 0.6. The APB region needs
-under 400 um2 and is given 10.8 um of height under the APB pins.
+whole top synthesizes to 26,095 cells of its own, with 6,636 flops and 405
+clock gates. The segment region holds the input stage, the history and the
+cutter: 3,224 um2 of cells, 405 um2 more for scan, and 15% growth give 4,173
+um2, which would need 7,000 um2 at the placement density of 0.6. The band is
+given 9,000 um2, because the history's twelve slots all feed the cutter's
+selects and a fuller region could not be legalized (``top-place-4``). The APB
+region needs under 400 um2 and is given 10.8 um of height under the APB pins.
 
 The die is the larger of two stacks, with a 12 um channel wherever two
 partitions face each other. The east stack is the strip (at least 30 um for
 the window bus, hits and table writes on M4 and M6) and the two lane rows.
 The west stack is the segment region, the sequencer and the APB region. The
 die is twice as wide as it is tall, and the outline script adds rows until
-the west column holds the sequencer and the segment region's area.
+the west column holds the sequencer and the segment region's area. With the
+present views that gives a die of 475.7 x 237.9 um: the west column is
+217.9 um wide, the segment band 41.3 um tall, and the east stack has 29.6 um
+to spare, which goes to the strip (59.6 um).
 
 Scan chains
 -----------
 
-Each lane has 1,574 scan flops on two chains of 787. The sequencer has 8,632,
-which on its three planned chains gives 2,877 each, more than twice the
-1,302 of an even split of the 20,800 or so flops over 16 top chains. At the
-limit of 15% between chains, the sequencer needs seven chains of 1,233. The
-top then balances every chain to about 1,302 with its own flops: 515 after
-each lane chain, 69 after each sequencer chain, and about 1,300 on the one
-remaining top chain.
+Each lane has 1,574 scan flops on two chains of 787. The sequencer has
+10,427, which on its three planned chains gives 3,476 each, more than twice
+the 1,460 of an even split of all 23,359 flops over 16 top chains. At the
+limit of 15% between chains, the sequencer needs seven chains of 1,490. The
+top then balances the other chains to 1,437 with its own 6,636 flops: 650
+after each lane chain and 1,437 on the one remaining top chain, 3.7% below
+the sequencer's.

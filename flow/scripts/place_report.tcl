@@ -1,6 +1,5 @@
 # Placement report
 
-source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(FTC_SCRIPTS)/plan.tcl
 

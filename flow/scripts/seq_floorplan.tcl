@@ -59,12 +59,13 @@ foreach {block inst orientation} $placements {
   place_fixed_macro $inst [expr { $core_x0 + $x }] [expr { $core_y0 + $y }] $orientation
 }
 
-# Place the pins: fetch and free west under the rule RAM, everything else
-# south toward the strip, with the clock near the strip's west end
+# Place the pins: fetch, free and report west under the rule RAM, and
+# everything else south toward the strip, with the clock near the strip's
+# west end
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 set width [expr { $die_x1 - $die_x0 }]
 lassign [dict get $positions rule] rule_x rule_y
-place_ports_on_edge [ports_matching {fetch_* free_*}] west \
+place_ports_on_edge [ports_matching {fetch_* free_* rep_*}] west \
   [expr { $core_y0 + 2 }] [expr { $core_y0 + $rule_y - 2 }] M4
 place_ports_on_edge [ports_matching {cfg_* ctl_* seq_idle drop_* bist_* rst_n scan_*}] south \
   [expr { 0.01 * $width }] [expr { 0.13 * $width }] M5
@@ -73,8 +74,6 @@ place_ports_on_edge [ports_matching {beat_* wr_*}] south \
 place_ports_on_edge [ports_matching {probe_* win_valid win_tag* mhit_*}] south \
   [expr { 0.23 * $width }] [expr { 0.31 * $width }] M5
 place_ports_on_edge [ports_matching {win_data*}] south \
-  [expr { 0.32 * $width }] [expr { 0.86 * $width }] M5
-place_ports_on_edge {clk} south [expr { 0.87 * $width - 0.5 }] [expr { 0.87 * $width + 0.5 }] M5
-place_ports_on_edge [ports_matching {rep_*}] south \
-  [expr { 0.88 * $width }] [expr { 0.99 * $width }] M5
+  [expr { 0.32 * $width }] [expr { 0.92 * $width }] M5
+place_ports_on_edge {clk} south [expr { 0.95 * $width - 0.5 }] [expr { 0.95 * $width + 0.5 }] M5
 check_ports_placed

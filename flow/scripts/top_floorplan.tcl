@@ -3,7 +3,6 @@
 source $::env(FTC_SCRIPTS)/plan.tcl
 source $::env(FTC_SCRIPTS)/scan_replace.tcl
 
-set block [ord::get_db_block]
 set channel $::env(FTC_CHANNEL)
 set apb_height $::env(FTC_APB_HEIGHT)
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
@@ -77,43 +76,7 @@ channel_blockage [expr { $lane0_x1 - $channel }] $lane0_y0 $lane3_x0 $lane3_y1
 channel_blockage $lane0_x0 [expr { $lane0_y1 - $channel }] $lane3_x1 $lane3_y0
 channel_blockage [expr { $slice_x1 - $channel }] $slice_y0 $slice_x1 $slice_y1
 
-# Fence the top's own logic by module. The segment region is an L under the
-# sequencer and along its west side, beside the segment pins. The strip stays
-# open, because the fences are exclusive and the rest of the top's cells need
-# somewhere to go.
-proc fence { name boxes patterns } {
-  set block [ord::get_db_block]
-  set region [odb::dbRegion_create $block $name]
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-  }
-  $region setRegionType EXCLUSIVE
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] == "BLOCK" } {
-      continue
-    }
-    foreach pattern $patterns {
-      if { [string match $pattern [$inst getName]] } {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts "Fence: $count cells in the $name region"
-}
-set halo 2.0
-set west_side [list $slice_x0 $slice_y0 [expr { $seq_x0 - $halo }] $slice_y1]
-fence segment [list [dict get $boxes segment] $west_side] \
-  {u_seg_in/* u_history/* u_cutter/* u_fetch_buf/* u_core_reset/*}
-fence apb [list [dict get $boxes apb]] {u_apb/* u_cfg/* u_core_reset_apb/* u_apb_reset*}
-
 # Place the pins by interface and edge
-lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [dict get $boxes segment] segment_x0 segment_y0 segment_x1 segment_y1
 lassign [dict get $boxes apb] apb_x0 apb_y0 apb_x1 apb_y1
 lassign [dict get $boxes strip] strip_x0 strip_y0 strip_x1 strip_y1
@@ -122,9 +85,9 @@ place_ports_on_edge {rst_n} south [expr { $segment_x0 + 6 }] [expr { $segment_x0
 place_ports_on_edge [ports_matching {scan_*}] south \
   [expr { $segment_x0 + 10 }] [expr { $segment_x1 - 2 }] M5
 place_ports_on_edge [ports_matching {seg_*}] west \
-  [expr { $segment_y0 + 2 }] [expr { $segment_y1 + 0.6 * $seq_height }] M4
+  [expr { $segment_y0 + 2 }] [expr { $segment_y1 + 0.3 * $seq_height }] M4
 place_ports_on_edge [ports_matching {fetch_*}] west \
-  [expr { $segment_y1 + 0.6 * $seq_height + 2 }] [expr { $apb_y0 - 2 }] M4
+  [expr { $segment_y1 + 0.3 * $seq_height + 2 }] [expr { $segment_y1 + 0.6 * $seq_height }] M4
 place_ports_on_edge [ports_matching {rep_*}] east \
   [expr { $strip_y0 + 2 }] [expr { $strip_y1 - 2 }] M4
 place_ports_on_edge [ports_matching {apb_*}] north \

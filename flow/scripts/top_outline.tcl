@@ -13,7 +13,7 @@ lassign [master_size ftc_seq] seq_width seq_height
 
 # Stack the strip and the two lane rows, make the die twice as wide as it is
 # tall, and grow it by rows until the west column holds the sequencer with the
-# APB region above it and enough segment region below it and to its west
+# APB region above it and the segment region below it
 set segment_area $::env(FTC_SEGMENT_AREA)
 set core_height [expr { $strip_height + 2 * $lane_height + $channel }]
 set core_height [expr { ceil($core_height / $row_height - 1e-6) * $row_height }]
@@ -23,9 +23,8 @@ while { 1 } {
   set core_width [expr { $die_width - 2 * $margin }]
   set column_width [expr { $core_width - 2 * $lane_width - $channel }]
   set segment_height [expr { $core_height - $seq_height - $apb_height }]
-  set west_width [expr { $column_width - $channel - $seq_width }]
-  if { $west_width >= 0 && $segment_height > 0
-    && $segment_height * $column_width + $west_width * $seq_height >= $segment_area } {
+  if { $column_width - $channel >= $seq_width
+    && $segment_height * $column_width >= $segment_area } {
     break
   }
   set core_height [expr { $core_height + $row_height }]

@@ -1,6 +1,5 @@
 # Partition views
 
-source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 
 set design $::env(DESIGN_NAME)

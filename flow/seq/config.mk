@@ -24,7 +24,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram7_128x64.lib \
                          $(PLATFORM_LIB)/fakeregfile_128x64.lib
 
 # Floorplan
-export DIE_AREA = 0 0 123.174 183.6
-export CORE_AREA = 1.08 1.08 122.094 182.52
+export DIE_AREA = 0 0 136.674 204.12
+export CORE_AREA = 1.08 1.08 135.594 203.04
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FTC_SCRIPTS)/seq_floorplan.tcl

@@ -19,7 +19,8 @@ export VERILOG_FILES = $(RTL)/ftc_pkg.sv \
                        $(RTL)/ftc_reset_sync.sv \
                        $(RTL)/ftc_clock_gate.sv
 
-# Keep the modules, so that the floorplan can fence them by name
+# Keep the modules, so that every cell carries its module's name in the
+# floorplan, the reports and the repair logs
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
@@ -36,9 +37,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 export FTC_CHANNEL = 12.0
 export FTC_STRIP_HEIGHT = 30.0
 export FTC_APB_HEIGHT = 10.8
-export FTC_SEGMENT_AREA = 7000
+export FTC_SEGMENT_AREA = 9000
 export FTC_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FTC_SCRIPTS)/top_outline.tcl
 export POST_FLOORPLAN_TCL = $(FTC_SCRIPTS)/top_floorplan.tcl
 export PDN_TCL = $(FTC_SCRIPTS)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/scan_enable_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/scan_enable_release.tcl
