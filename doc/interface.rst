@@ -115,8 +115,9 @@ When ``seg_ready`` is low
 
 ``seg_ready`` is 0 while the core is in reset, while memory BIST runs, while
 the drain bit is set and the block is idle, and for short stretches when
-every history slot is still needed by a waiting or issued probe. It never
-depends on the offered beat.
+every history slot is still needed by a queued or issued probe. It never
+depends on the offered beat. A probe that waits for its lines holds no
+history slot.
 
 Fetch requests (west edge)
 --------------------------
@@ -611,7 +612,7 @@ Lane (``ftc_lane``)
 
 Lane pipeline: ``win_*`` input register (edge 3 of the probe), SRAM address
 capture (4), SRAM read capture (5), compare stage 1 (6), ``hit_*`` register
-(7). ``win_data`` of ``hit_align`` is at most 31.
+(7). With ``ANCHOR_SPAN`` at 32, ``hit_align`` is at most 31.
 
 Sequencer (``ftc_seq``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,7 +26,7 @@ Units
        ``wr_*``, ``beat_stall`` and the admission of new slot references
    * - ``ftc_probe_q``
      - Check request queue, the four-stage readiness check, coverage state
-       (state RAM 0), slot-state flops (256 x 4 x 2 bits), staging, issue
+       (state RAM 0), slot-state flops (256 x 4 x 2 bits), issue
        queue, probe issue register, fetch credits and the object sweep
    * - ``ftc_rule``
      - Field-selection table, open-rule register, rule RAM port, window
@@ -78,7 +78,7 @@ Tables and words
        [31:28] occupied pending slots
    * - Slot state
      - flops, 2 bits for each of 1024 pending slots
-     - 0 free, 1 waiting, 2 busy (staged, queued, issued or resolving),
+     - 0 free, 1 waiting, 2 busy (queued, issued or resolving),
        3 fetched and waiting for its reply
    * - Mirror slot
      - flops, 12 slots
@@ -131,10 +131,10 @@ beat that arrives while nothing stalls.
        the newest writes forwarded, and the slot that holds each line of
        each window.
    * - k+7
-     - Stage C2 commit: slot states, staged probes, the pinned slots of
+     - Stage C2 commit: slot states, queued probes, the pinned slots of
        fetched probes, and the coverage write-back (RAM write at k+8).
    * - k+8
-     - The first staged probe moves into the issue queue.
+     - The first decided probe can be picked from the issue queue.
    * - k+9
      - Earliest probe issue register (``probe_*``).
 
@@ -151,7 +151,7 @@ and returns that slot. Any other beat takes the oldest slot, in allocation
 order, that is not excluded. Merges do not change a slot's age. A slot is
 excluded when one of these holds:
 
-* a staged or queued probe of kind issue names it for a line its window
+* a queued probe of kind issue names it for a line its window
   touches,
 * it was written by a re-sent beat (a beat of a closed object) whose check
   has not committed, counted from the edge of its ``wr_*``,
@@ -165,11 +165,14 @@ The issue register itself does not hold its slots, because ``wr_*`` may name
 them again at edge ``e+1`` (Interface document, section Sequencer).
 
 ``beat_stall`` rises when four or fewer slots are not excluded, when the
-check queue holds four or more requests, while a sweep runs and while BIST
-runs. After it rises, up to three more beats can still need a slot (the one
-in the input register and two more from the top). The check queue must
-take four more requests, because the request already formed at ``wr_*``
-is pushed too, so the eight entries are never overrun. New references are
+check queue holds two or more requests that stage A has not read yet, while
+a sweep runs and while BIST runs. A request stays in the queue until its
+check commits, so that a replay can read it again, but the stall ignores the
+requests in the four check stages. After the stall rises, up to three more
+beats can still need a slot (the one in the input register and two more
+from the top). The check queue must take four more requests, because the
+request already formed at ``wr_*`` is pushed too. With the four stages and
+a replay that rewinds over them, its sixteen entries are never overrun. New references are
 admitted only while four or more slots stay free after them, so those beats
 always find a slot. The references that a check adds are counted from the
 lines of its waiting and fetched probes only, with the slot states read in
@@ -229,12 +232,12 @@ after the beat.
      - any
      - nothing
 
-An open beat treats slot 0 as waiting. The decided probes of one check are
-staged together, up to four, and move into the issue queue one a cycle
-while the queue has three or more free entries. The two other entries are
-kept for the children of the resolution stage. A check that finds the
-staging still occupied after the move of its own cycle, or that is refused
-admission, does not commit. The request and the ones behind it are then
+An open beat treats slot 0 as waiting. The decided probes of one check,
+up to four, enter the issue queue together at the commit edge, in slot
+order. Two of the queue's eight entries are kept for the children of the
+resolution stage, so a check commits only when the queue holds no more than
+six entries after its decisions. A check that finds too little room, or
+that is refused admission, does not commit. The request and the ones behind it are then
 read again from the head of the check queue. Replaying is safe because
 every update of the coverage word is a maximum or a set bit.
 
@@ -245,7 +248,7 @@ sent IDs), it asks for the report, using the parked report word.
 Issue
 ~~~~~
 
-The issue queue holds four entries of three kinds.
+The issue queue holds eight entries of three kinds.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +368,7 @@ since a fetched probe is never decided again.
 
 The close must also reach probes that are queued or in flight. From the
 cycle in which the close beat's check is in C2, its end is broadcast to the
-staging, the issue queue, the issue register and every stage in flight,
+issue queue, the issue register and every stage in flight,
 which mark the object closed and keep the end. Children that the resolution
 stage creates from that cycle on are decided as children of a closed
 object. Children created in the three cycles before are covered by the
@@ -438,7 +441,7 @@ BIST
 The top starts BIST only while the block is idle. During the run
 ``beat_stall`` is 1 and no entry issues. At the rising edge of
 ``bist_done`` the mirror and its ages, the active and closed bits, the slot
-states, the check queue and its pipeline, the staging, the issue queue, the
+states, the check queue and its pipeline, the issue queue, the
 flight pipeline, the commit records, the fetch and report credits and the
 FIFO of sent IDs are cleared. ``ctl_tables_valid`` is cleared by the top.
 
@@ -480,10 +483,10 @@ Hazards
        reads the probe table with the newest commits forwarded, so it sees
        the child. Allocation avoids the slots of a probe in the cycle it is
        found ready, and if it must take one, the check counts that line as
-       gone. From the next edge the probe's staged or queued entry holds its
+       gone. From the next edge the probe's queue entry holds its
        slots.
    * - Four probes of one object are ready on one beat
-     - All four are staged with their slots referenced and issue one a
+     - All four are queued with their slots referenced and issue one a
        cycle. An assertion checks in the cycle after each issue that the
        named slots still hold the window's lines and bytes.
    * - An object closes with probes fetched or in flight

@@ -29,7 +29,7 @@ and it checks the pending probes of the beat's object against the mirror.
 
 A probe asks for the 48-byte window at one offset of an object. When every
 line that the window touches is complete in some slot, the probe is ready and
-joins the issue queue (four entries). One probe issues per cycle, carrying the
+joins the issue queue (eight entries). One probe issues per cycle, carrying the
 numbers of its (up to three) slots. The top's cutter selects the three lines,
 shifts them by the offset's low five bits, and broadcasts the window to the
 four lanes and to the sequencer.
@@ -46,9 +46,10 @@ probes into the object's pending slots.
 Hits are ranked the same way in the lanes and in the merge, as the Interface
 document, section Ranking, sets out.
 
-After the object has closed and its last probe has resolved, the sequencer
-sends the class report to the east edge. Once the policy engine has taken it,
-the sequencer frees the object ID on the west edge.
+After the object has closed, its last probe has resolved and every re-sent
+beat it asked for has been checked, the sequencer sends the class report to
+the east edge. Once the policy engine has taken it, the sequencer frees the
+object ID on the west edge.
 
 History slots
 ~~~~~~~~~~~~~
@@ -57,8 +58,8 @@ The top cannot tell which history slot is free, because only the sequencer
 knows which probes still need which lines. The sequencer therefore allocates
 the slots. A beat whose object and line match a slot is merged into that slot
 under byte enables, and the mirror records the beat's bytes as valid. Any other
-beat takes the oldest slot that no queued, issued or fetched probe
-references. The
+beat takes the oldest slot that is neither referenced by a queued or issued
+probe nor pinned for a fetch reply (see Fetches below). The
 slot number leaves the sequencer on ``wr_slot`` two edges after the top
 launched the beat tag, and the top writes its own copy of the beat data, held
 in two delay registers, on the following edge. The exact edges are in the
@@ -108,10 +109,17 @@ by the engine. After the object has closed, every waiting probe whose window
 lies inside the object but is not complete in the history becomes one 48-bit
 fetch request. A probe is fetched at most once. The engine re-sends the lines
 of the window as consecutive beats in rising line order, with no other beat
-between them, so the lines of one reply arrive together. From the moment its
-request is made, the slots that the reply lands in count as referenced by the
-probe until it issues. The reply therefore cannot be evicted by later beats
-before the window is complete.
+between them, so the lines of one reply arrive together. Each re-sent beat
+pins its slot until its own check commits, and that check pins every slot
+of the object that a fetched probe still needs until a beat of another
+object is checked. The lines of one reply therefore cannot evict each other,
+and once the window is complete the probe is queued and holds its slots
+until it issues. The Sequencer document, section Fetches, gives the rule.
+
+A fetched probe can also become ready on the lines of another reply and
+resolve before its own reply has arrived. The sequencer therefore counts the
+reply beats that each object is still owed and reports the object only
+after the check of its last reply beat, as described in the same section.
 
 Object reuse
 ~~~~~~~~~~~~
@@ -122,7 +130,8 @@ byte-valid record of every mirror slot tagged with the object. A reopened ID
 therefore never finds the previous object's bytes in the history, and a beat
 of the new object that matches the old line starts an empty slot. No probe,
 hit or fetch of the old object is left by then, because the report is made
-only when none of its probes is waiting, queued, issued or fetched.
+only when none of its probes is waiting, queued, issued or fetched and every
+reply beat it is owed has been checked.
 
 Drain
 ~~~~~

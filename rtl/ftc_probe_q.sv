@@ -139,11 +139,12 @@ module ftc_probe_q (
   } entry_t;
 
   // Check request queue
-  request_t [7:0] fifo;
-  logic [3:0]  head;
-  logic [3:0]  tail;
-  logic [3:0]  next_read;
-  logic [3:0]  count;
+  localparam int CDEPTH = 16;
+  request_t [CDEPTH-1:0] fifo;
+  logic [4:0]  head;
+  logic [4:0]  tail;
+  logic [4:0]  next_read;
+  logic [4:0]  count;
   logic        push_sweep;
   request_t    push_request;
 
@@ -196,26 +197,15 @@ module ftc_probe_q (
   logic        fail;
   logic        commit;
 
-  // Staging and issue queue
-  logic [3:0]      stage_valid;
-  logic [3:0][1:0] stage_kind;
-  logic [3:0][31:0] stage_probe;
-  logic [3:0][2:0][3:0] stage_hslot;
-  logic [7:0]      stage_obj;
-  logic            stage_first;
-  logic            stage_closed;
-  logic [20:0]     stage_end;
-  logic            stage_move;
-  logic [1:0]      stage_pick;
-  logic [3:0]      stage_left;
-  entry_t          stage_entry;
-
-  entry_t [3:0] queue;
-  logic [3:0]  queue_valid;
-  logic [2:0]  queue_count;
-  logic [3:0]  eligible;
+  // Issue queue
+  localparam int QDEPTH = 8;
+  entry_t [QDEPTH-1:0] queue;
+  logic [QDEPTH-1:0] queue_valid;
+  logic [3:0]  queue_count;
+  logic [2:0]  decided_count;
+  logic [QDEPTH-1:0] eligible;
   logic        issue_now;
-  logic [1:0]  issue_pick;
+  logic [3:0]  issue_pick;
   entry_t      issued;
   logic [2:0]  credits;
   logic [3:0]  tag_count;
@@ -223,11 +213,15 @@ module ftc_probe_q (
   logic [7:0]  sweep_id;
   logic        sweep_pending;
 
-  // Count the queued requests
-  // Four more beats can still push after chk_full is seen: the one in
-  // chk_push, the input register and two from the top's beat register.
+  // Count the requests
+  // Entries stay until their check commits, so a replay can read them again.
+  // The stall looks only at requests not yet read, so a full check pipeline
+  // alone does not raise it. Four more beats can still push after chk_full
+  // is seen (the one in chk_push, the input register and two from the top's
+  // beat register), and a replay can rewind over the four stages, so sixteen
+  // entries are never overrun.
   assign count = tail - head;
-  assign chk_full = count >= 4'd4;
+  assign chk_full = tail - next_read >= 5'd2;
 
   // Feed the sweep in gaps between beats
   assign push_sweep = sweep_busy && !chk_push && !chk_full;
@@ -252,8 +246,8 @@ module ftc_probe_q (
     if (chk_push && chk_pin) begin
       pin_recent[chk_slot] = 1'b1;
     end
-    for (int i = 0; i < 8; i++) begin
-      if (3'(i - int'(head[2:0])) < count[2:0] || count == 4'd8) begin
+    for (int i = 0; i < CDEPTH; i++) begin
+      if (4'(i - int'(head[3:0])) < count[3:0] || count == 5'(CDEPTH)) begin
         if (fifo[i].pin && !fifo[i].sweep) begin
           pin_recent[fifo[i].slot] = 1'b1;
         end
@@ -263,7 +257,7 @@ module ftc_probe_q (
 
   // Stage A: read the probe and coverage words
   assign a_valid = next_read != tail && !fail;
-  assign a_request = fifo[next_read[2:0]];
+  assign a_request = fifo[next_read[3:0]];
   assign prb_re = a_valid;
   assign prb_raddr = a_request.obj[7:1];
   assign cov_re = a_valid;
@@ -302,7 +296,7 @@ module ftc_probe_q (
 
   always_ff @(posedge clk) begin
     if (chk_push || push_sweep) begin
-      fifo[tail[2:0]] <= push_request;
+      fifo[tail[3:0]] <= push_request;
     end
     b_request <= a_request;
     c1_request <= b_request;
@@ -471,9 +465,11 @@ module ftc_probe_q (
     end
   end
 
-  // Staging that empties at this edge takes the new decisions
-  assign stage_left = stage_valid & ~(stage_move ? 4'd1 << stage_pick : 4'd0);
-  assign fail = c2_valid && (|decided && |stage_left || !check_admit && (|to_probe || |fetch_need));
+  // Decisions go straight into the issue queue, which keeps two entries for
+  // the children of the resolution stage
+  assign decided_count = 3'(decided[0]) + 3'(decided[1]) + 3'(decided[2]) + 3'(decided[3]);
+  assign fail = c2_valid && (|decided && {1'b0, queue_count} + {2'b0, decided_count} > 5'(QDEPTH - 2)
+                             || !check_admit && (|to_probe || |fetch_need));
   assign commit = c2_valid && !fail;
 
   // Report an object that closed with nothing left
@@ -538,58 +534,11 @@ module ftc_probe_q (
     end
   end
 
-  // Stage decided probes and move one a cycle into the issue queue
-  // Two queue entries stay free for the children that a resolution creates.
-  assign stage_move = |stage_valid && queue_count <= 3'd1;
-  always_comb begin
-    stage_pick = '0;
-    for (int k = 3; k >= 0; k--) begin
-      if (stage_valid[k]) begin
-        stage_pick = 2'(k);
-      end
-    end
-    stage_entry.kind = stage_kind[stage_pick];
-    stage_entry.obj = stage_obj;
-    stage_entry.pslot = stage_pick;
-    stage_entry.probe = stage_probe[stage_pick];
-    stage_entry.hslot = stage_hslot[stage_pick];
-    stage_entry.first = stage_first && stage_pick == 2'd0;
-    stage_entry.closed = stage_closed;
-    stage_entry.obj_end = stage_end;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
-      stage_valid <= '0;
-    end else if (commit && |decided) begin
-      stage_valid <= decided;
-    end else if (stage_move) begin
-      stage_valid[stage_pick] <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (commit && |decided) begin
-      stage_obj <= c2_request.obj;
-      stage_first <= c2_cover.uncovered;
-      stage_closed <= c2_cover.closed;
-      stage_end <= c2_cover.obj_end;
-      for (int k = 0; k < 4; k++) begin
-        stage_kind[k] <= to_probe[k] ? QK_PROBE : to_fetch[k] ? QK_FETCH : QK_TRUNC;
-        stage_probe[k] <= final_probe[k];
-        stage_hslot[k] <= c2_slot[k];
-      end
-    end else if (bc_valid && bc_obj == stage_obj) begin
-      stage_closed <= 1'b1;
-      stage_end <= bc_end;
-    end
-  end
-
   // Pick the oldest entry that may leave
   always_comb begin
     queue_count = '0;
-    for (int i = 0; i < 4; i++) begin
-      queue_count = queue_count + 3'(queue_valid[i]);
+    for (int i = 0; i < QDEPTH; i++) begin
+      queue_count = queue_count + 4'(queue_valid[i]);
       case (queue[i].kind)
         QK_PROBE: eligible[i] = queue_valid[i] && !cfg_hold && tables_valid;
         QK_FETCH: eligible[i] = queue_valid[i] && credits != 3'd0;
@@ -599,43 +548,50 @@ module ftc_probe_q (
     end
     issue_now = |eligible;
     issue_pick = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = QDEPTH - 1; i >= 0; i--) begin
       if (eligible[i]) begin
-        issue_pick = 2'(i);
+        issue_pick = 4'(i);
       end
     end
     issued = queue[issue_pick];
   end
 
-  // Offer the resolution the entries left after staging
-  logic [2:0] queue_free;
-  assign queue_free = 3'd4 - queue_count - 3'(stage_move);
-  assign u_room = queue_free >= 3'd2 ? 2'd2 : queue_free[1:0];
+  // Offer the resolution what the checks leave free
+  assign u_room = queue_count <= 4'(QDEPTH - 2) ? 2'd2 : 2'(QDEPTH - queue_count);
 
-  // Compact the queue and append new entries
+  // Compact the queue, then append the check's decisions and the children
   always_ff @(posedge clk) begin
-    entry_t     next_entry [4];
-    logic [3:0] next_valid;
-    int         fill;
+    entry_t            next_entry [QDEPTH];
+    logic [QDEPTH-1:0] next_valid;
+    int                fill;
     next_valid = '0;
     fill = 0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QDEPTH; i++) begin
       next_entry[i] = queue[i];
     end
-    for (int i = 0; i < 4; i++) begin
-      if (queue_valid[i] && !(issue_now && issue_pick == 2'(i))) begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      if (queue_valid[i] && !(issue_now && issue_pick == 4'(i))) begin
         next_entry[fill] = queue[i];
         next_valid[fill] = 1'b1;
         fill = fill + 1;
       end
     end
-    if (stage_move && fill < 4) begin
-      next_entry[fill] = stage_entry;
-      next_valid[fill] = 1'b1;
-      fill = fill + 1;
+    for (int k = 0; k < 4; k++) begin
+      if (commit && decided[k] && fill < QDEPTH) begin
+        next_entry[fill].kind = to_probe[k] ? QK_PROBE : to_fetch[k] ? QK_FETCH : QK_TRUNC;
+        next_entry[fill].obj = c2_request.obj;
+        next_entry[fill].pslot = 2'(k);
+        next_entry[fill].probe = final_probe[k];
+        next_entry[fill].hslot = c2_slot[k];
+        next_entry[fill].first = c2_cover.uncovered && k == 0;
+        next_entry[fill].closed = c2_cover.closed;
+        next_entry[fill].obj_end = c2_cover.obj_end;
+        next_valid[fill] = 1'b1;
+        fill = fill + 1;
+      end
     end
     for (int p = 0; p < 2; p++) begin
-      if (u_push[p] && fill < 4) begin
+      if (u_push[p] && fill < QDEPTH) begin
         next_entry[fill].kind = u_push_kind[p];
         next_entry[fill].obj = u_push_obj;
         next_entry[fill].pslot = u_push_pslot[p];
@@ -648,7 +604,7 @@ module ftc_probe_q (
         fill = fill + 1;
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QDEPTH; i++) begin
       if (bc_valid && next_entry[i].obj == bc_obj) begin
         next_entry[i].closed = 1'b1;
         next_entry[i].obj_end = bc_end;
@@ -665,16 +621,7 @@ module ftc_probe_q (
   // Hold the history slots of waiting windows
   always_comb begin
     ref_mask = '0;
-    for (int k = 0; k < 4; k++) begin
-      if (stage_valid[k] && stage_kind[k] == QK_PROBE) begin
-        for (int j = 0; j < 3; j++) begin
-          if (j < 2 || stage_probe[k][4:0] > 5'd16) begin
-            ref_mask[stage_hslot[k][j]] = 1'b1;
-          end
-        end
-      end
-    end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < QDEPTH; i++) begin
       if (queue_valid[i] && queue[i].kind == QK_PROBE) begin
         for (int j = 0; j < 3; j++) begin
           if (j < 2 || queue[i].probe[4:0] > 5'd16) begin
@@ -740,7 +687,7 @@ module ftc_probe_q (
   end
 
   assign sweep_start = !sweep_busy && (sweep_pending || u_rescan || rep_rescan);
-  assign busy = count != 4'd0 || |stage_valid || |queue_valid || iss_valid;
+  assign busy = count != 5'd0 || |queue_valid || iss_valid;
 
   // An issued window still finds its lines in the slots it names
   logic [2:0][3:0] issued_slot;
