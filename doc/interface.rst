@@ -693,7 +693,7 @@ Sequencer (``ftc_seq``)
      - in/out
      - As in the lane; bits 0 rule RAM, 1 to 4 probe RAMs, 5 and 6 state
        RAMs
-   * - ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
      - in/out
      - Scan
 

@@ -500,7 +500,7 @@ Open points
 
 * The Interface document says that ``seg_ready`` is low while every history
   slot is needed by a waiting or issued probe. With waiting probes holding
-  slots the block deadlocks (case 1). It should say queued or issued, as the
+  slots the block deadlocks (case 1). It now says queued or issued, as the
   Sequencer document does.
 * A fetched probe whose window is complete before its reply ends, because
   some of its lines are still in the history or came with another reply,
@@ -512,12 +512,14 @@ Open points
   referenced by the fetched probe until it issues. The sequencer cannot tell
   two replies of one object apart, and holding the lines for every fetched
   probe that needs them deadlocks (case 3). The rule passes with one fetch
-  per object outstanding, and the Sequencer document's pins pass too.
+  per object outstanding, and the Sequencer document's pins pass too. The
+  specification now refers to the Sequencer document's pins.
 * The admission rule of the Sequencer document keeps four slots free even
   for a check that adds no reference, and a refused check is replayed while
   ``beat_stall`` is high. With held windows this deadlocks in the pipeline
   model at four slots (case 5). Admitting a check or a child that adds no
-  reference, whatever the free count, removes the deadlock in the model.
+  reference, whatever the free count, removes the deadlock in the model, and
+  the sequencer RTL and the Sequencer document now admit them so.
 * The Interface document allows ``wr_*`` to name a slot of a probe issued at
   ``e`` from ``e+1`` on. ``wr_*`` at ``e`` would also be safe, because the
   history write lands at ``e+1``, after the line select register has

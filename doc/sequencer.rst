@@ -177,7 +177,10 @@ admitted only while four or more slots stay free after them, so those beats
 always find a slot. The references that a check adds are counted from the
 lines of its waiting and fetched probes only, with the slot states read in
 C1. A check in C2 that would add references below that reserve is
-replayed, and a child that would do so waits instead of being queued.
+replayed, and a child that would do so waits instead of being queued. A
+check or a child that adds no new reference is always admitted, because
+refusing it could leave a probe whose lines are all held already waiting
+until nothing moves.
 
 Readiness check
 ~~~~~~~~~~~~~~~

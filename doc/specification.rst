@@ -584,24 +584,23 @@ synthesis results. All of them are replaced at the first scan insertion.
      - 1,574 each
      - 2 each, 787 flops a chain
    * - ``ftc_seq``
-     - about 9,000 (planned)
-     - 3 in the Interface, 7 needed
+     - 10,427 at synthesis
+     - 7, about 1,490 flops a chain
    * - ``ftc_top``
-     - 6,630 (130 on ``apb_clk``)
+     - 6,636 (130 on ``apb_clk``)
      -
    * - Total
-     - about 21,900
-     - 16 top chains, mean 1,370
+     - 23,359
+     - 16 top chains, mean 1,460
 
 Each top chain passes at most one partition chain and is filled up with top
-flops toward the mean. A 15% band then allows chains from about 1,280 to
-1,470 flops. The lane chains (787 flops plus about 580 top flops) fit it. A
-sequencer chain of 3,000 does not. With the other levels as above (12,930
-flops over 13 chains), three sequencer chains fit only while the sequencer
-holds between about 2,600 and 3,400 flops. At about 9,000 the sequencer needs
-seven chains of about 1,290, and the one remaining chain holds top flops
-alone. The sequencer's chain count, and with it the width of its scan ports,
-is therefore set from its first synthesis.
+flops toward the mean. The seven sequencer chains of about 1,490 set the
+longest chain, so that a 15% band allows chains down to about 1,300. The
+eight lane chains (787 flops each) take 650 top flops each, and the one
+remaining chain holds about 1,437 top flops alone, which leaves every chain
+within 4% of the longest. The sequencer's chain count, and with it the width
+of its scan ports, was set from its synthesis (run record "Sizing from the first
+synthesis").
 
 The ``apb_clk`` flops form the head of one top chain and are followed by a
 lockup latch, so that the chain crosses into the ``clk`` flops without a hold

@@ -61,9 +61,9 @@ module ftc_seq (
   // Scan chains are stitched after synthesis
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  input  logic [2:0]   scan_in,
+  input  logic [6:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [2:0]   scan_out
+  output logic [6:0]   scan_out
 );
 
   logic        rst_q;

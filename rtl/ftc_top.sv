@@ -156,7 +156,7 @@ module ftc_top (
   logic [15:0]           lane_bist_fail_q;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][1:0] lane_scan_out;
-  logic [2:0]            seq_scan_out;
+  logic [6:0]            seq_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Top unit nets
@@ -286,7 +286,7 @@ module ftc_top (
     .bist_done        (seq_bist_done),
     .bist_fail        (seq_bist_fail),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[10:8]),
+    .scan_in          (scan_in[14:8]),
     .scan_out         (seq_scan_out)
   );
 

@@ -315,8 +315,11 @@ module ftc_track (
     end
   end
 
-  assign child_admit = {1'b0, free_count} >= 5'd4 + {1'b0, child_growth};
-  assign check_admit = {1'b0, free_count} >= 5'd4 + {1'b0, child_growth} + {1'b0, check_growth};
+  // Admit work that adds no new reference, or the reserve could hold a probe
+  // whose lines are all held already until nothing moves
+  assign child_admit = child_growth == 4'd0 || {1'b0, free_count} >= 5'd4 + {1'b0, child_growth};
+  assign check_admit = check_growth == 4'd0
+                       || {1'b0, free_count} >= 5'd4 + {1'b0, child_growth} + {1'b0, check_growth};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -70,8 +70,8 @@ module seq_unit_tb;
   logic         bist_done;
   logic [6:0]   bist_fail;
   logic         scan_en;
-  logic [2:0]   scan_in;
-  logic [2:0]   scan_out;
+  logic [6:0]   scan_in;
+  logic [6:0]   scan_out;
 
   ftc_seq dut (
     .clk              (clk),
