@@ -66,7 +66,9 @@
       "+test=bist",
       "+test=bist_stuck +stuck_ram=u_lane2.u_sig_bank.u_sig_ram1.u_macro +stuck_addr=200 +stuck_bit=41 +stuck_val=0 +expect_fail=9",
       "+test=directed_a",
-      "+test=directed_b"
+      "+test=directed_b",
+      "+test=model_cases",
+      "+test=held_window"
     ]
   },
   "spec": "doc/specification.rst",

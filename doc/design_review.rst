@@ -187,6 +187,29 @@ bench under the signoff bench check, on the RTL of the landing commit.
      - During a drain, beats of active objects are accepted and opens are
        dropped. ``seg_ready`` falls only once the block is idle.
      - run, passes: bench tests ``directed_b`` and ``bist``
+   * - S7
+     - high
+     - An object has four fetched probes whose three-line windows each miss
+       their last line, so eight of their lines are in the history. The
+       check of the first reply line pins those eight slots, four stay free,
+       and ``beat_stall`` rises. If the engine pauses inside the reply, its
+       remaining lines can no longer enter, and the pins clear only on a beat
+       of another object.
+     - None yet. The stall threshold and the pins of fetched probes must be
+       made to agree, for example by never pinning below the stall reserve
+       and fetching a probe again whose lines were lost.
+     - run, fails (a listed miss): bench test ``held_window``, ten idle
+       cycles inside the reply
+   * - S8
+     - high
+     - The workload asks for 6,434 windows and 158 fetches for 6,398 beats.
+       Fetch entries pass through the issue register and the resolution
+       stage like probes, so at one resolution a cycle the beat rate cannot
+       pass about 97%.
+     - None yet. Fetch and truncation entries must be resolved beside the
+       window pipeline.
+     - run, fails (a listed miss): bench test ``workload`` (run record
+       ``workload-1``)
    * - F1
      - medium
      - The sequencer's RTL holds about 9,000 flops once its register arrays
@@ -195,7 +218,8 @@ bench under the signoff bench check, on the RTL of the landing commit.
      - The sequencer's chain count comes from its first synthesis (seven
        chains at 9,000 flops), and its scan port width follows. Three chains
        hold only between about 2,600 and 3,400 flops.
-     - planned: chain length report of the first scan insertion
+     - ports widened to seven chains at 10,427 flops; planned: chain
+       length report of the first scan insertion
    * - F2
      - medium
      - An APB access whose setup phase falls in the first three ``apb_clk``

@@ -321,7 +321,9 @@ This is the Interface document's wording, checked as ``messages_waiting_hold``.
 
 Testbench case: open twelve objects, each with a single beat of line 1
 (offset 32, 32 bytes), then offer line 0 of each. ``seg_ready`` must rise
-again within a few cycles and every object must be reported.
+again within a few cycles and every object must be reported. The case is in
+the top testbench run ``model_cases``, which fails a wait of more than 32
+cycles.
 
 Case 2: reply lines without protection
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +348,9 @@ object 6 (lines 2 and up) so that object 5's line 1 is evicted. Close object 5 w
 Hold ``fetch_ready`` low while eleven more lines of object 6 arrive, so that
 object 5's line 0 sits in the oldest slot, then raise it. The reply's line 0
 merges into that slot and its line 1 must not evict it. Object 5 must be
-reported with the fetched flag after one fetch request.
+reported with the fetched flag after one fetch request. The case is in the
+run ``model_cases``, with ten idle cycles between the reply's two lines, so
+that the check of line 0 has committed and only the pins keep its slot.
 
 Case 3: reply slots held by every fetched probe that needs them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,7 +378,9 @@ Testbench case: for two objects, have the open probe create two children at
 offsets 0 and 24 after both objects' lines have left the history, answer the
 offset-0 request of the first object before its offset-24 request, and
 answer the second object's offset-24 request next. With the Sequencer
-document's pins the block must not stall for good.
+document's pins the block must not stall for good. In the run
+``model_cases`` the two children come from an F probe that the open probe
+creates, so that the open probe itself is not fetched.
 
 Case 4: report before the last reply line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +402,7 @@ Testbench case: open object 5 (64 bytes) with line 0, send twelve lines of
 other objects, and close object 5 with line 1. When the fetch for offset 0
 arrives, send line 0 and then hold ``seg_valid`` low for 40 cycles before
 line 1. Neither the report nor ``seg_free_valid`` of object 5 may come
-before line 1 has been accepted.
+before line 1 has been accepted. The case is in the run ``model_cases``.
 
 Case 5: admission of a window that is held already
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,9 +422,15 @@ each is fetched, and then:
    nothing else can free a slot.
 
 Testbench case: at full size the same state needs more than eight slots
-held by lines of fetched probes while another reply is half done, which a
-top-level test cannot steer. It is a case for a unit bench of ``ftc_seq``
-that drives ``beat_*`` directly.
+held by lines of fetched probes while another reply is half done. The run
+``held_window`` builds it with one object of twelve lines and four fetched
+probes whose three-line windows each miss their last line, so that eight of
+their lines are still in the history. The check of the first reply line
+pins those eight slots. With three to six idle cycles after that line, the
+reply's last line completes a window whose slots are all held while three
+slots are free, and the probe must be admitted. With ten idle cycles the
+pins are in place before the rest of the reply is offered. The object must
+be reported every time.
 
 Case 6: three commits of one object in a row
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,7 +448,10 @@ of three.
 Testbench case: make two probes of one object issue 1, 2, 3 and 4 cycles
 apart, for example by staging them together with probes of other objects in
 between, and give both of them hits and children. The report's step must
-count every child and the best hit must be the higher of the two.
+count every child and the best hit must be the higher of the two. In the
+run ``model_cases`` the probes between are queued while ``CTRL.tables_valid``
+is 0, because a check also sees the beats of the next four cycles and two
+beats closer than that make both probes ready in one check.
 
 Case 7: a beat that completes a child at its creation edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -456,7 +471,9 @@ Testbench case: deliver lines 0 and 1 of an object, let the open probe's rule
 create a child at offset 40, and launch the closing line 2 so that its
 ``wr_*`` falls on the child's lookup edge (edge 14 after the parent's issue).
 Repeat with the line one edge earlier and one edge later. No fetch may be
-made, and the child must issue.
+made, and the child must issue. The run ``model_cases`` accepts line 2 from
+15 to 27 cycles after line 1, which by the Sequencer document's edges puts
+its ``wr_*`` from 8 to 20 edges after the open probe's issue.
 
 Mutants
 -------

@@ -214,6 +214,26 @@ Runs
      - Model and hand-worked reports, drop counts, ``seg_ready`` low while
        drained and idle.
      - S1, S4, S5, S6
+   * - ``+test=model_cases``
+     - Counterexamples 1 to 4, 6 and 7 of the Model checking document:
+       twelve objects opened on line 1, a reply whose line 0 sits in the
+       oldest slot after ``fetch_ready`` was held low and that has ten idle
+       cycles between its lines, fetched probes at 0 and 24 of two objects
+       answered in a set order, a reply with 40 idle cycles between its
+       lines, two probes of one object with hits and children queued 1 to 5
+       issues apart (with the tables turned off while they queue), and a
+       closing line that meets the lookup of the child it completes, 15 to
+       27 cycles after line 1.
+     - Model and hand-worked reports, the number of fetch requests of each
+       case object, no beat waiting more than 32 cycles for ``seg_ready`` in
+       case 1, no report or free before the last reply line.
+     -
+   * - ``+test=held_window``
+     - Counterexample 5: an object with four fetched probes and eight of
+       their lines in the history, answered with 3, 4, 5, 6 and 10 idle
+       cycles after the first line of each reply.
+     - The object is reported every time, with four fetch requests.
+     -
 
 Directed cases worked by hand
 -----------------------------

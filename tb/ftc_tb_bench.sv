@@ -23,6 +23,18 @@ package ftc_tb_bench_pkg;
   // synchronizer, partition register and output flop, with margin
   localparam int RESET_GRACE = 8;
 
+  // Longest wait of an offered beat for seg_ready in the model cases, a few
+  // times the nine edges from a beat to the issue of a probe it completes
+  localparam int READY_WAIT_MAX = 32;
+
+  // Pauses between lines 1 and 2 of the late-child objects (model case 7).
+  // Line 2 is accepted one cycle after the pause. By the Sequencer
+  // document's edges (issue 9 and wr_* 2 edges after a beat's launch), a
+  // pause of 20 puts its wr_* on the child's lookup edge, 14 edges after the
+  // open probe's issue.
+  localparam int LATE_PAUSE_FIRST = 14;
+  localparam int LATE_PAUSE_LAST = 26;
+
   localparam int BEAT_ORIGINAL = 0;
   localparam int BEAT_REPLY = 1;
   localparam int BEAT_ROGUE = 2;
@@ -114,7 +126,16 @@ package ftc_tb_bench_pkg;
     longint      reply_cycle [$];
     ftc_object   burst_obj;
     int          burst_line;
+    int          burst_first;
     int          burst_last;
+
+    // Fetch requests held back, replies answered in a set order, and idle
+    // cycles between the first and second line of every reply
+    bit          fetch_hold;
+    ftc_object   reply_order_obj [$];
+    int          reply_order_offset [$];
+    int          reply_gap;
+    int          reply_gap_left;
 
     // Group of beats being sent
     ftc_object   group_obj;
@@ -131,6 +152,9 @@ package ftc_tb_bench_pkg;
     longint      last_beat_cycle;
     longint      idle_cycles;
     longint      stalled_cycles;
+    int          stall_run;
+    int          stall_run_max;
+    longint      ready_seen_cycle;
     int          reports;
     int          fetch_total;
     int          relaxed_reports;
@@ -223,12 +247,20 @@ package ftc_tb_bench_pkg;
         idle_cycles++;
       if (first_beat_cycle >= 0 && vif.seg_valid && !vif.seg_ready)
         stalled_cycles++;
+      if (vif.seg_valid && !vif.seg_ready)
+        stall_run++;
+      else
+        stall_run = 0;
+      if (stall_run > stall_run_max)
+        stall_run_max = stall_run;
+      if (vif.seg_ready)
+        ready_seen_cycle = cycle;
       if (vif.seg_valid && vif.seg_ready)
         handle_accept();
       if (!vif.seg_valid || vif.seg_ready)
         choose_beat();
 
-      next_fetch_ready = ready_pattern(fetch_mode, fetch_timer, fetch_state);
+      next_fetch_ready = ready_pattern(fetch_mode, fetch_timer, fetch_state) && !fetch_hold;
       next_rep_ready = ready_pattern(rep_mode, rep_timer, rep_state);
     endfunction
 
@@ -261,6 +293,8 @@ package ftc_tb_bench_pkg;
       reply_obj.delete();
       reply_offset.delete();
       reply_cycle.delete();
+      reply_order_obj.delete();
+      reply_order_offset.delete();
       burst_obj = null;
       group_obj = null;
       auto_traffic = 0;
@@ -356,6 +390,9 @@ package ftc_tb_bench_pkg;
         fail($sformatf("report for object %0d before its close", id));
       if (obj.reply_beats_left != 0)
         fail($sformatf("report for object %0d before its fetches were answered", id));
+      if (obj.expect_fetches >= 0 && obj.fetches != obj.expect_fetches)
+        fail($sformatf("report of %s after %0d fetch requests, want %0d", obj.name, obj.fetches,
+                       obj.expect_fetches));
       outcome = obj.outcome;
       if (!tables_valid && valid_since <= invalid_since && outcome.issued > 0)
         fail($sformatf("report for object %0d while the tables are not valid", id));
@@ -426,6 +463,8 @@ package ftc_tb_bench_pkg;
         BEAT_REPLY: begin
           resent_beats++;
           burst_obj.reply_beats_left--;
+          if (burst_line == burst_first)
+            reply_gap_left = reply_gap;
           if (burst_line == burst_last) begin
             burst_obj = null;
           end else begin
@@ -492,6 +531,18 @@ package ftc_tb_bench_pkg;
 
     function int pick_reply();
       int choices [$];
+
+      // Keep to the set order while it lasts
+      if (reply_order_obj.size() > 0) begin
+        foreach (reply_cycle[i])
+          if (reply_cycle[i] <= cycle && reply_obj[i] == reply_order_obj[0]
+              && reply_offset[i] == reply_order_offset[0]) begin
+            void'(reply_order_obj.pop_front());
+            void'(reply_order_offset.pop_front());
+            return i;
+          end
+        return -1;
+      end
       foreach (reply_cycle[i])
         if (reply_cycle[i] <= cycle)
           choices.push_back(i);
@@ -600,6 +651,12 @@ package ftc_tb_bench_pkg;
       // Finish a reply first, since no other beat may come between its
       // lines; an idle cycle in a reply offers nothing
       if (burst_obj != null) begin
+        if (reply_gap_left > 0) begin
+          reply_gap_left--;
+          cur_valid = 0;
+          next_seg_valid = 1'b0;
+          return;
+        end
         if (chance(reply_idle_percent)) begin
           cur_valid = 0;
           next_seg_valid = 1'b0;
@@ -612,6 +669,7 @@ package ftc_tb_bench_pkg;
         if (index >= 0) begin
           burst_obj = reply_obj[index];
           burst_line = reply_offset[index] / LINE_BYTES;
+          burst_first = burst_line;
           burst_last = (reply_offset[index] + 47) / LINE_BYTES;
           reply_obj.delete(index);
           reply_offset.delete(index);
@@ -1762,6 +1820,246 @@ package ftc_tb_bench_pkg;
       check_drops();
     endtask
 
+    // Counterexamples of the model checks
+
+    task wait_script();
+      while (script_obj.size() > 0 || cur_valid)
+        @(posedge vif.clk);
+    endtask
+
+    task wait_reported(input ftc_object obj, input int limit);
+      int waited;
+      waited = 0;
+      while (!obj.reported && waited < limit) begin
+        @(posedge vif.clk);
+        waited++;
+      end
+      if (!obj.reported)
+        fail($sformatf("%s (object %0d) not reported after %0d cycles", obj.name, obj.id, limit));
+    endtask
+
+    // Cases 1 to 4, 6 and 7
+    task test_model_cases();
+      ftc_object objects [$];
+      ftc_object line1_first [$];
+      ftc_object case2_first;
+      ftc_object case2_fill;
+      ftc_object case4_first;
+      ftc_object case4_fill;
+      ftc_object pairs [$];
+      ftc_object steps [$];
+      ftc_object between [$];
+      ftc_object step_pair;
+      ftc_object lates [$];
+      int order [$];
+      int used;
+      watchdog_ns = 60000.0;
+      start_up();
+      stage_model_cases();
+      order = '{1, 0};
+      for (int i = 0; i < 12; i++)
+        line1_first.push_back(make_lines("line1_first", 2, order));
+      case2_first = make_lines("case2_first", 2, order);
+      case2_first.want_id = 5;
+      case2_first.expect_fetches = 1;
+      case2_fill = make_late_start("case2_fill", 25);
+      case2_fill.want_id = 6;
+      order = '{0, 1};
+      case4_first = make_lines("case4_first", 2, order);
+      case4_first.want_id = 5;
+      case4_first.expect_fetches = 1;
+      case4_fill = make_late_start("case4_fill", 14);
+      for (int i = 0; i < 2; i++)
+        pairs.push_back(make_pair());
+      for (int variant = 0; variant < 6; variant++)
+        steps.push_back(make_step(variant == 0, variant % 2 == 1));
+      for (int i = 0; i < 4; i++)
+        between.push_back(make_lines("between", 2, order));
+      step_pair = make_step(1, 0);
+      step_pair.name = "step_pair";
+      for (int pause = LATE_PAUSE_FIRST; pause <= LATE_PAUSE_LAST; pause++)
+        lates.push_back(make_late_child());
+      objects = {line1_first, case2_first, case2_fill, case4_first, case4_fill, pairs, steps, between, step_pair,
+                 lates};
+      plan(objects);
+      load_staged();
+      set_ctrl(1, 0);
+
+      // Case 1: waiting probes must not hold slots
+      $display("[%0d] case 1: twelve objects opened on line 1, then line 0 of each", cycle);
+      stall_run_max = 0;
+      foreach (line1_first[i])
+        script_send(line1_first[i], 1);
+      foreach (line1_first[i])
+        script_send(line1_first[i], 0);
+      wait_done(6000);
+      $display("[%0d] case 1: %0d fetches, longest wait for seg_ready %0d cycles", cycle, fetch_total, stall_run_max);
+      if (stall_run_max > READY_WAIT_MAX)
+        fail($sformatf("case 1: a beat waited %0d cycles for seg_ready", stall_run_max));
+
+      // Case 2: the reply's line 0 sits in the oldest slot, and its line 1 must
+      // not evict it. Ten idle cycles between the two lines let the check of
+      // line 0 commit first, so that only the pins of the fetched probe keep
+      // the slot.
+      $display("[%0d] case 2: reply line 0 merged into the oldest slot", cycle);
+      fetch_hold = 1;
+      reply_gap = 10;
+      script_send(case2_first, 1);
+      script_send(case2_fill, 12);
+      script_send(case2_first, 0);
+      script_send(case2_fill, 11);
+      wait_script();
+      repeat (10)
+        @(posedge vif.clk);
+      fetch_hold = 0;
+      wait_reported(case2_first, 3000);
+      reply_gap = 0;
+      script_send(case2_fill, 0);
+      wait_done(6000);
+
+      // Case 4: 40 idle cycles between the reply's lines, and no report before line 1
+      $display("[%0d] case 4: report held until the last reply line", cycle);
+      reply_gap = 40;
+      script_send(case4_first, 1);
+      script_send(case4_fill, 12);
+      script_send(case4_first, 0);
+      wait_reported(case4_first, 3000);
+      reply_gap = 0;
+      script_send(case4_fill, 0);
+      wait_done(6000);
+
+      // Case 3: two fetched probes of each of two objects, replies in a set order
+      $display("[%0d] case 3: replies at 0 and 24 of two objects in a set order", cycle);
+      reply_order_obj = {pairs[0], pairs[0], pairs[1], pairs[1]};
+      reply_order_offset = '{0, 24, 24, 0};
+      for (int line = 0; line < 18; line++) begin
+        script_send(pairs[0], 1);
+        script_send(pairs[1], 1);
+      end
+      script_send(pairs[0], 2);
+      script_send(pairs[1], 2);
+      wait_done(8000);
+      if (reply_order_obj.size() != 0)
+        fail($sformatf("case 3: %0d replies of the set order were never requested", reply_order_obj.size()));
+
+      // Case 6: two probes of one object with hits and children. A check
+      // sees the beats of the next four cycles, so the two become ready on one
+      // beat or on two beats five cycles apart. For the distances in between,
+      // the tables are turned off while the first probe, zero to three probes
+      // of other objects and the second probe are queued, and turned on again
+      // so that they issue in that order. The three probes between come from
+      // a plain object and from two probes of another step object on one
+      // line, so that the queued windows hold no more than eight slots.
+      used = 0;
+      foreach (steps[variant]) begin
+        ftc_object middle [$];
+        int early [$];
+        if (variant == 5) begin
+          middle.push_back(step_pair);
+          early.push_back(3);
+        end
+        for (int k = 0; k < (variant == 5 ? 1 : variant - 2); k++) begin
+          middle.push_back(between[used++]);
+          early.push_back(1);
+        end
+        if (variant == 0)
+          $display("[%0d] case 6: two probes of one object ready on one beat", cycle);
+        else if (variant == 1)
+          $display("[%0d] case 6: two probes of one object ready five cycles apart", cycle);
+        else
+          $display("[%0d] case 6: two probes of one object queued with %0d others between", cycle, variant - 2);
+        script_send(steps[variant], variant == 0 ? 3 : 4);
+        foreach (middle[k])
+          script_send(middle[k], early[k]);
+        script_pause(40);
+        wait_script();
+        if (variant >= 2)
+          set_ctrl(0, 0);
+        script_send(steps[variant], 1);
+        foreach (middle[k])
+          script_send(middle[k], 1);
+        if (variant > 0) begin
+          script_pause(4);
+          script_send(steps[variant], 1);
+        end
+        script_pause(40);
+        wait_script();
+        if (variant >= 2)
+          set_ctrl(1, 0);
+        script_send(steps[variant], 0);
+        foreach (middle[k])
+          script_send(middle[k], 0);
+        wait_done(4000);
+      end
+
+      // Case 7: the closing line meets the lookup of the child it completes
+      $display("[%0d] case 7: closing line %0d to %0d cycles after line 1", cycle, LATE_PAUSE_FIRST + 1,
+               LATE_PAUSE_LAST + 1);
+      foreach (lates[i]) begin
+        script_send(lates[i], 2);
+        script_pause(LATE_PAUSE_FIRST + i);
+        script_send(lates[i], 0);
+        script_pause(60);
+      end
+      wait_done(6000);
+      check_idle();
+      check_drops();
+    endtask
+
+    // Case 5: four fetched probes of one object with eight of their lines
+    // in the history. The check of the first reply line pins those eight
+    // slots. With 3 to 6 idle cycles after that line, the rest of the reply
+    // is on its way by then, and its last line completes a window whose slots
+    // are all held while only three slots are free. With 10 idle cycles the
+    // pins are in place before the rest of the reply is offered.
+    task test_held_window();
+      ftc_object objects [$];
+      ftc_object held [$];
+      ftc_object evictors [$];
+      int gaps [$];
+      int order [$];
+      int errors_before;
+      watchdog_ns = 30000.0;
+      start_up();
+      stage_model_cases();
+      gaps = '{3, 4, 5, 6, 10};
+      order = '{0, 1, 2, 3};
+      foreach (gaps[i]) begin
+        held.push_back(make_held());
+        evictors.push_back(make_lines("evictor", 4, order));
+
+        // Repeat the bytes of the first pair, whose windows are planned already
+        if (i > 0) begin
+          held[i].data = held[0].data;
+          evictors[i].data = evictors[0].data;
+        end
+        objects.push_back(held[i]);
+        objects.push_back(evictors[i]);
+      end
+      plan(objects);
+      load_staged();
+      set_ctrl(1, 0);
+
+      foreach (gaps[i]) begin
+        $display("[%0d] case 5: four fetched probes with eight lines in the history, %0d idle cycles after the first reply line",
+                 cycle, gaps[i]);
+        reply_gap = gaps[i];
+        script_send(held[i], 12);
+        script_send(evictors[i], 0);
+        script_pause(200);
+        script_send(held[i], 0);
+        errors_before = errors;
+        wait_done(2000);
+        if (errors != errors_before) begin
+          fail($sformatf("case 5 with %0d idle cycles: object %0d has %0d reply beats still to send, seg_ready low since cycle %0d",
+                         gaps[i], held[i].id, held[i].reply_beats_left, ready_seen_cycle + 1));
+          return;
+        end
+      end
+      reply_gap = 0;
+      check_idle();
+      check_drops();
+    endtask
 
     function new(input virtual ftc_tb_if bus);
       vif = bus;
@@ -1803,6 +2101,8 @@ package ftc_tb_bench_pkg;
         "bist_stuck": test_bist_stuck();
         "directed_a": test_directed_a();
         "directed_b": test_directed_b();
+        "model_cases": test_model_cases();
+        "held_window": test_held_window();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();

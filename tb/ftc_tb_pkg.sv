@@ -66,6 +66,9 @@ package ftc_tb_pkg;
     bit         hand_check;
     logic [31:0] hand_report;
 
+    // Number of fetch requests the case needs, or -1 for any
+    int         expect_fetches = -1;
+
     // Delivery and checking state
     int         id = -1;
     int         next_beat;
@@ -185,6 +188,15 @@ package ftc_tb_pkg;
   localparam int RULE_CHAIN = 14;
   localparam int RULE_PICK = 15;
   localparam int RULE_PICK_FIELD = 16;
+  localparam int RULE_PAIR_ROOT = 17;
+  localparam int RULE_PAIR_SPLIT = 18;
+  localparam int RULE_HELD_ROOT = 19;
+  localparam int RULE_HELD_SPLIT = 20;
+  localparam int RULE_HELD_RIGHT = 21;
+  localparam int RULE_HELD_LEFT = 22;
+  localparam int RULE_STEP_ROOT = 23;
+  localparam int RULE_STEP_LEAF = 24;
+  localparam int RULE_LATE_ROOT = 25;
 
   localparam int FIELDS_NONE = 0;
   localparam int FIELDS_ZIP = 1;
@@ -192,6 +204,9 @@ package ftc_tb_pkg;
   localparam int FIELDS_PE = 3;
   localparam int FIELDS_FAN = 4;
   localparam int FIELDS_PICK = 5;
+  localparam int FIELDS_PAIR = 6;
+  localparam int FIELDS_FAR = 7;
+  localparam int FIELDS_HELD = 8;
 
   localparam logic [7:0] CLASS_ZIP = 8'h10;
   localparam logic [7:0] CLASS_ZIP_NEW = 8'h11;
@@ -773,6 +788,152 @@ package ftc_tb_pkg;
     obj.name = "single";
     obj.hand_check = 1;
     obj.hand_report = hand(8'h00, RULE_NONE, 0, 0, 1);
+    return obj;
+  endfunction
+
+  // Counterexamples of the model checks
+
+  // Salts, the open rule, rules, field selections and signatures of the
+  // model cases, without the formats
+  function automatic void stage_model_cases();
+    stage(0, TABLE_SALT, 0, 64'h00);
+    stage(1, TABLE_SALT, 0, 64'h5a);
+    stage(2, TABLE_SALT, 0, 64'ha5);
+    stage(3, TABLE_SALT, 0, 64'h3c);
+    stage(UNIT_SEQ, TABLE_FIELD_SEL, FIELDS_NONE, 64'd0);
+    stage(UNIT_SEQ, TABLE_FIELD_SEL, FIELDS_ZIP, 64'(field_sel_entry(18, 3, 26, 3)));
+    stage(UNIT_SEQ, TABLE_OPEN, 0, {52'd0, 4'(FIELDS_ZIP), 1'b0, 7'(RULE_NONE)});
+    stage(UNIT_SEQ, TABLE_RULE, RULE_NONE, 64'd0);
+    stage(UNIT_SEQ, TABLE_FIELD_SEL, FIELDS_PAIR, 64'(field_sel_entry(8, 1, 0, 0)));
+    stage(UNIT_SEQ, TABLE_FIELD_SEL, FIELDS_FAR, 64'(field_sel_entry(40, 3, 0, 0)));
+    stage(UNIT_SEQ, TABLE_FIELD_SEL, FIELDS_HELD, 64'(field_sel_entry(40, 1, 0, 0)));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_PAIR_ROOT, rule_entry(576, 1, 1, 0, 1, 0, 0, 0, FIELDS_PAIR, RULE_PAIR_SPLIT, 0));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_PAIR_SPLIT, rule_entry(0, 1, 1, 0, 1, 0, 0, 0, FIELDS_FAR, RULE_NONE, 1));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_HELD_ROOT, rule_entry(0, 1, 1, 0, 0, 0, 0, 0, FIELDS_HELD, RULE_HELD_SPLIT, 0));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_HELD_SPLIT, rule_entry(96, 1, 1, 0, 1, 0, 0, 0, FIELDS_HELD, RULE_HELD_RIGHT, 1));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_HELD_RIGHT, rule_entry(209, 1, 1, 0, 1, 0, 0, 0, FIELDS_NONE, RULE_NONE, 1));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_HELD_LEFT, rule_entry(17, 1, 1, 0, 1, 0, 0, 0, FIELDS_NONE, RULE_NONE, 1));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_STEP_ROOT, rule_entry(64, 1, 0, 0, 1, 0, 0, 0, FIELDS_NONE, RULE_NONE, 1));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_STEP_LEAF, rule_entry(128, 1, 1, 1, 0, 0, 0, 0, FIELDS_NONE, RULE_NONE, 0));
+    stage(UNIT_SEQ, TABLE_RULE, RULE_LATE_ROOT, rule_entry(40, 1, 1, 0, 0, 0, 0, 0, FIELDS_NONE, RULE_NONE, 0));
+    stage_key(2, 1, "PAIR", 8'h88, RULE_PAIR_ROOT, 1);
+    stage_key(3, 0, "HLDA", 8'h8a, RULE_HELD_ROOT, 1);
+    stage_key(1, 1, "HLDB", 8'h8b, RULE_HELD_LEFT, 1);
+    stage_key(0, 1, "STEP", 8'h85, RULE_STEP_ROOT, 1);
+    stage_key(2, 0, "STLO", 8'h83, RULE_STEP_LEAF, 2);
+    stage_key(3, 1, "STHI", 8'h84, RULE_STEP_LEAF, 3);
+    stage_key(1, 0, "LATE", 8'h8c, RULE_LATE_ROOT, 1);
+  endfunction
+
+  // Plain object of the given lines sent in the given line order
+  function automatic ftc_object make_lines(input string name, input int lines, input int order [$]);
+    ftc_object obj;
+    obj = make_plain(32 * lines);
+    obj.name = name;
+    obj.beats.delete();
+    foreach (order[i])
+      obj.add_line(order[i], i);
+    obj.finish();
+    obj.hand_check = 1;
+    obj.hand_report = hand(8'h00, RULE_NONE, 0, 0, 0);
+    return obj;
+  endfunction
+
+  // Plain object that opens on line 2 and closes on lines 0 and 1
+  function automatic ftc_object make_late_start(input string name, input int lines);
+    int order [$];
+    for (int line = 2; line < lines; line++)
+      order.push_back(line);
+    order.push_back(0);
+    order.push_back(1);
+    return make_lines(name, lines, order);
+  endfunction
+
+  // Open probe at 0 hits PAIR and makes an F probe at 576, which makes an
+  // F probe at 24 and an S probe at 0. The second S probe at 0 reads a
+  // 4-byte field of 0x00ffffff, so its own child overflows.
+  function automatic ftc_object make_pair();
+    ftc_object obj;
+    obj = new("pair");
+    obj.fill_random(640);
+    put_text(obj, 0, "PAIR");
+    obj.put32(18, 0);
+    obj.put32(40, 32'h00ff_ffff);
+    obj.data[584] = 8'd24;
+    for (int line = 0; line < 20; line++)
+      obj.add_line(line, line);
+    obj.finish();
+    obj.hand_check = 1;
+    obj.hand_report = hand(8'h88, RULE_PAIR_ROOT, 3, 0, 1);
+    obj.expect_fetches = 2;
+    return obj;
+  endfunction
+
+  // Four probes with three-line windows on lines 0 to 11, each missing its
+  // last line: S at 17, F at 113, S at 209 and F at 305, made by an F probe
+  // at 0, an F probe at 192 and an S probe at 96 (HLDB). Lines 2, 5, 8 and
+  // 11 go first so that four later beats evict them, and line 10 arrives in
+  // two halves, the second of which closes the object without a new slot.
+  function automatic ftc_object make_held();
+    ftc_object obj;
+    int order [$];
+    obj = new("held");
+    obj.fill_random(384);
+    put_text(obj, 0, "HLDA");
+    obj.data[40] = 8'd96;
+    put_text(obj, 96, "HLDB");
+    obj.data[136] = 8'd96;
+    obj.data[232] = 8'd96;
+    order = '{2, 5, 8, 11, 0, 1, 3, 4, 6, 7, 9};
+    foreach (order[i])
+      obj.add_line(order[i], i);
+    obj.add_range(320, 336, 11);
+    obj.add_range(336, 352, 12);
+    obj.finish();
+    obj.hand_check = 1;
+    obj.hand_report = hand(8'h8b, RULE_HELD_LEFT, 7, 0, 0);
+    obj.expect_fetches = 4;
+    return obj;
+  endfunction
+
+  // Open probe at 0 (STEP) makes S probes at 64 and q, q = 80 when both
+  // wait for line 3, else 128 for lines 4 and 5. Both hit, one at priority 2
+  // and one at 3, and each makes an F probe 128 bytes on.
+  function automatic ftc_object make_step(input bit same_line, input bit high_first);
+    ftc_object obj;
+    int q_offset;
+    int order [$];
+    obj = new("step");
+    obj.fill_random(320);
+    q_offset = same_line ? 80 : 128;
+    put_text(obj, 0, "STEP");
+    obj.put32(18, q_offset - 64);
+    put_text(obj, 64, high_first ? "STHI" : "STLO");
+    put_text(obj, q_offset, high_first ? "STLO" : "STHI");
+    if (same_line)
+      order = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9};
+    else
+      order = '{0, 1, 2, 4, 3, 5, 6, 7, 8, 9};
+    foreach (order[i])
+      obj.add_line(order[i], i);
+    obj.finish();
+    obj.hand_check = 1;
+    obj.hand_report = hand(8'h84, RULE_STEP_LEAF, 4, 0, 0);
+    return obj;
+  endfunction
+
+  // Open probe at 0 (LATE) makes an F probe at 40, which needs lines 1 and 2
+  function automatic ftc_object make_late_child();
+    ftc_object obj;
+    obj = new("late_child");
+    obj.fill_random(96);
+    put_text(obj, 0, "LATE");
+    for (int line = 0; line < 3; line++)
+      obj.add_line(line, line);
+    obj.finish();
+    obj.hand_check = 1;
+    obj.hand_report = hand(8'h8c, RULE_LATE_ROOT, 1, 0, 0);
+    obj.expect_fetches = 0;
     return obj;
   endfunction
 
