@@ -7,6 +7,7 @@ module ftc_probe_q (
   input  logic                   cfg_hold,
   input  logic                   tables_valid,
   input  logic                   fetch_credit,
+  input  logic                   fetch_room,
 
   input  logic                   chk_push,
   input  logic [7:0]             chk_obj,
@@ -541,7 +542,7 @@ module ftc_probe_q (
       queue_count = queue_count + 4'(queue_valid[i]);
       case (queue[i].kind)
         QK_PROBE: eligible[i] = queue_valid[i] && !cfg_hold && tables_valid;
-        QK_FETCH: eligible[i] = queue_valid[i] && credits != 3'd0;
+        QK_FETCH: eligible[i] = queue_valid[i] && credits != 3'd0 && fetch_room;
         default:  eligible[i] = queue_valid[i];
       endcase
       eligible[i] = eligible[i] && !bist_busy;

@@ -213,6 +213,7 @@ module ftc_seq (
   logic              c2_reported;
   logic              c2_resent;
   logic              rep_rescan;
+  logic              fetch_room;
   logic              report_owed;
 
   // Register the reset and the control inputs
@@ -433,6 +434,7 @@ module ftc_seq (
     .cfg_hold       (cfg_hold_q),
     .tables_valid   (tables_valid_q),
     .fetch_credit   (fetch_credit_q),
+    .fetch_room     (fetch_room),
     .chk_push       (chk_push),
     .chk_obj        (chk_obj),
     .chk_end        (chk_end),
@@ -633,6 +635,8 @@ module ftc_seq (
     .probe_in_flight (probe_in_flight),
     .pipe_busy       (pipe_busy)
   );
+
+  assign fetch_room = 1'b1;
 
   ftc_report u_report (
     .clk          (clk),
