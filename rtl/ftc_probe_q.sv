@@ -147,6 +147,7 @@ module ftc_probe_q (
   logic [4:0]  next_read;
   logic [4:0]  count;
   logic        push_sweep;
+  logic [11:0] pin_queued;
   request_t    push_request;
 
   // Check pipeline
@@ -182,6 +183,9 @@ module ftc_probe_q (
   // Second check stage
   logic [255:0][7:0] slot_state;
   logic [3:0][1:0] c2_state;
+  logic [7:0]  c1_state_read;
+  logic [3:0][1:0] c1_state;
+  logic [3:0][1:0] c2_state_read;
   logic [3:0]  late;
   logic [3:0][31:0] late_probe;
   logic [3:0][31:0] final_probe;
@@ -242,17 +246,31 @@ module ftc_probe_q (
   end
 
   // Pin the slots of re-sent beats until their checks commit
-  always_comb begin
-    pin_recent = '0;
-    if (chk_push && chk_pin) begin
-      pin_recent[chk_slot] = 1'b1;
-    end
-    for (int i = 0; i < CDEPTH; i++) begin
-      if (4'(i - int'(head[3:0])) < count[3:0] || count == 5'(CDEPTH)) begin
-        if (fifo[i].pin && !fifo[i].sweep) begin
-          pin_recent[fifo[i].slot] = 1'b1;
+  // The pins of queued requests come from a register that is one cycle late
+  // in releasing them, which only holds a slot a cycle longer, and keeps the
+  // queue pointers out of the slot allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      pin_queued <= '0;
+    end else begin
+      pin_queued <= '0;
+      if (chk_push && chk_pin) begin
+        pin_queued[chk_slot] <= 1'b1;
+      end
+      for (int i = 0; i < CDEPTH; i++) begin
+        if (4'(i - int'(head[3:0])) < count[3:0] || count == 5'(CDEPTH)) begin
+          if (fifo[i].pin && !fifo[i].sweep) begin
+            pin_queued[fifo[i].slot] <= 1'b1;
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    pin_recent = pin_queued;
+    if (chk_push && chk_pin) begin
+      pin_recent[chk_slot] = 1'b1;
     end
   end
 
@@ -369,8 +387,9 @@ module ftc_probe_q (
   // turns waiting at the coming edge is either the open probe, forced here,
   // or a new child, which C2 sees as late and does not issue.
   always_comb begin
+    c1_state_read = slot_state[c1_request.obj];
     for (int k = 0; k < 4; k++) begin
-      c1_live[k] = slot_state[c1_request.obj][2*k];
+      c1_live[k] = c1_state_read[2*k];
     end
     if (c1_request.open && !c1_request.sweep
         || c2_valid && c2_request.obj == c1_request.obj && c2_request.open && !c2_request.sweep) begin
@@ -378,8 +397,28 @@ module ftc_probe_q (
     end
   end
 
+  // Pass the slot states to C2 with the writes of the coming edge
+  // Reading them here and not in C2 keeps a 256-way select out of the
+  // decisions.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      c1_state[k] = c1_state_read[2*k +: 2];
+      if (commit && c2_request.obj == c1_request.obj) begin
+        if (decided[k]) begin
+          c1_state[k] = SS_BUSY;
+        end else if (k == 0 && open_waits) begin
+          c1_state[k] = SS_WAIT;
+        end
+      end
+      if (u_ss_we && u_ss_obj == c1_request.obj && u_ss_mask[k]) begin
+        c1_state[k] = u_ss_value[k];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     c2_request <= c1_request;
+    c2_state_read <= c1_state;
     c2_cover <= cover_new;
     // Clear the untouched bit taken from a C2 that decides the open probe
     // now. The slot 0 rebuilt for this check goes unused, since that slot
@@ -404,7 +443,7 @@ module ftc_probe_q (
   // Stage C2: decide each probe of the object
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      c2_state[k] = slot_state[c2_request.obj][2*k +: 2];
+      c2_state[k] = c2_state_read[k];
       late[k] = 1'b0;
       late_probe[k] = c2_probe[k];
       for (int w = 0; w < 2; w++) begin
