@@ -269,7 +269,10 @@ The issue queue holds eight entries of three kinds.
      - always
      - the truncated flag is set, the slot is freed
 
-The oldest entry that may leave goes into the issue register. Only issue
+The oldest entry that may leave goes into the issue register. Entries keep
+their places until they issue, new entries take the free places in the
+order of the check's slots and then the children, and an age matrix gives
+the order. A place that issues is filled again a cycle later. Only issue
 entries raise ``probe_valid`` and take a tag (0 to 15, counted by issue).
 Fetch and truncation entries travel the same pipeline without a window, so
 that every change of the classification word happens in one place and in

@@ -212,6 +212,15 @@ module ftc_probe_q (
   logic        issue_now;
   logic [3:0]  issue_pick;
   entry_t      issued;
+  logic [QDEPTH-1:0][QDEPTH-1:0] older;
+  logic [QDEPTH-1:0] oldest;
+  entry_t [5:0] new_entry;
+  logic [5:0]  new_valid;
+  logic [5:0][2:0] new_rank;
+  logic [QDEPTH-1:0][3:0] slot_rank;
+  logic [QDEPTH-1:0] fill;
+  logic [QDEPTH-1:0][2:0] fill_rank;
+  entry_t [QDEPTH-1:0] fill_entry;
   logic [2:0]  credits;
   logic [3:0]  tag_count;
 
@@ -588,8 +597,14 @@ module ftc_probe_q (
     end
     issue_now = |eligible;
     issue_pick = '0;
-    for (int i = QDEPTH - 1; i >= 0; i--) begin
-      if (eligible[i]) begin
+    for (int i = 0; i < QDEPTH; i++) begin
+      oldest[i] = eligible[i];
+      for (int j = 0; j < QDEPTH; j++) begin
+        if (j != i && eligible[j] && older[j][i]) begin
+          oldest[i] = 1'b0;
+        end
+      end
+      if (oldest[i]) begin
         issue_pick = 4'(i);
       end
     end
@@ -599,62 +614,94 @@ module ftc_probe_q (
   // Offer the resolution what the checks leave free
   assign u_room = queue_count <= 4'(QDEPTH - 2) ? 2'd2 : 2'(QDEPTH - queue_count);
 
-  // Compact the queue, then append the check's decisions and the children
-  always_ff @(posedge clk) begin
-    entry_t            next_entry [QDEPTH];
-    logic [QDEPTH-1:0] next_valid;
-    int                fill;
-    next_valid = '0;
-    fill = 0;
-    for (int i = 0; i < QDEPTH; i++) begin
-      next_entry[i] = queue[i];
-    end
-    for (int i = 0; i < QDEPTH; i++) begin
-      if (queue_valid[i] && !(issue_now && issue_pick == 4'(i))) begin
-        next_entry[fill] = queue[i];
-        next_valid[fill] = 1'b1;
-        fill = fill + 1;
-      end
-    end
+  // Number the new entries: the check's decisions in slot order, then the
+  // children
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (commit && decided[k] && fill < QDEPTH) begin
-        next_entry[fill].kind = to_probe[k] ? QK_PROBE : to_fetch[k] ? QK_FETCH : QK_TRUNC;
-        next_entry[fill].obj = c2_request.obj;
-        next_entry[fill].pslot = 2'(k);
-        next_entry[fill].probe = final_probe[k];
-        next_entry[fill].hslot = c2_slot[k];
-        next_entry[fill].first = c2_cover.uncovered && k == 0;
-        next_entry[fill].closed = c2_cover.closed;
-        next_entry[fill].obj_end = c2_cover.obj_end;
-        next_valid[fill] = 1'b1;
-        fill = fill + 1;
-      end
+      new_valid[k] = commit && decided[k];
+      new_entry[k].kind = to_probe[k] ? QK_PROBE : to_fetch[k] ? QK_FETCH : QK_TRUNC;
+      new_entry[k].obj = c2_request.obj;
+      new_entry[k].pslot = 2'(k);
+      new_entry[k].probe = final_probe[k];
+      new_entry[k].hslot = c2_slot[k];
+      new_entry[k].first = c2_cover.uncovered && k == 0;
+      new_entry[k].closed = c2_cover.closed;
+      new_entry[k].obj_end = c2_cover.obj_end;
     end
     for (int p = 0; p < 2; p++) begin
-      if (u_push[p] && fill < QDEPTH) begin
-        next_entry[fill].kind = u_push_kind[p];
-        next_entry[fill].obj = u_push_obj;
-        next_entry[fill].pslot = u_push_pslot[p];
-        next_entry[fill].probe = u_push_probe[p];
-        next_entry[fill].hslot = u_push_hslot[p];
-        next_entry[fill].first = 1'b0;
-        next_entry[fill].closed = u_push_closed;
-        next_entry[fill].obj_end = u_push_end;
-        next_valid[fill] = 1'b1;
-        fill = fill + 1;
+      new_valid[4 + p] = u_push[p];
+      new_entry[4 + p].kind = u_push_kind[p];
+      new_entry[4 + p].obj = u_push_obj;
+      new_entry[4 + p].pslot = u_push_pslot[p];
+      new_entry[4 + p].probe = u_push_probe[p];
+      new_entry[4 + p].hslot = u_push_hslot[p];
+      new_entry[4 + p].first = 1'b0;
+      new_entry[4 + p].closed = u_push_closed;
+      new_entry[4 + p].obj_end = u_push_end;
+    end
+    for (int n = 0; n < 6; n++) begin
+      new_rank[n] = '0;
+      for (int m = 0; m < n; m++) begin
+        new_rank[n] = new_rank[n] + 3'(new_valid[m]);
       end
     end
+  end
+
+  // Give the n-th new entry the n-th free slot
+  // Free slots are counted from the register, so the slot that issues now is
+  // filled a cycle later and the placement does not wait for the pick.
+  always_comb begin
     for (int i = 0; i < QDEPTH; i++) begin
-      if (bc_valid && next_entry[i].obj == bc_obj) begin
-        next_entry[i].closed = 1'b1;
-        next_entry[i].obj_end = bc_end;
+      slot_rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        slot_rank[i] = slot_rank[i] + 4'(!queue_valid[j]);
       end
-      queue[i] <= next_entry[i];
+      fill[i] = 1'b0;
+      fill_rank[i] = '0;
+      fill_entry[i] = new_entry[0];
+      for (int n = 0; n < 6; n++) begin
+        if (!queue_valid[i] && new_valid[n] && {1'b0, new_rank[n]} == slot_rank[i]) begin
+          fill[i] = 1'b1;
+          fill_rank[i] = new_rank[n];
+          fill_entry[i] = new_entry[n];
+        end
+      end
     end
+  end
+
+  // Write the new entries, release the issued one and keep the ages
+  always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       queue_valid <= '0;
     end else begin
-      queue_valid <= next_valid;
+      for (int i = 0; i < QDEPTH; i++) begin
+        if (fill[i]) begin
+          queue_valid[i] <= 1'b1;
+        end else if (issue_now && issue_pick == 4'(i)) begin
+          queue_valid[i] <= 1'b0;
+        end
+      end
+    end
+    for (int i = 0; i < QDEPTH; i++) begin
+      if (fill[i]) begin
+        queue[i] <= fill_entry[i];
+        if (bc_valid && fill_entry[i].obj == bc_obj) begin
+          queue[i].closed <= 1'b1;
+          queue[i].obj_end <= bc_end;
+        end
+      end else if (bc_valid && queue[i].obj == bc_obj) begin
+        queue[i].closed <= 1'b1;
+        queue[i].obj_end <= bc_end;
+      end
+      for (int j = 0; j < QDEPTH; j++) begin
+        if (fill[i] && fill[j]) begin
+          older[i][j] <= fill_rank[i] < fill_rank[j];
+        end else if (fill[i]) begin
+          older[i][j] <= 1'b0;
+        end else if (fill[j]) begin
+          older[i][j] <= 1'b1;
+        end
+      end
     end
   end
 
