@@ -35,10 +35,15 @@ Structure
    * - ``tb/models/*.sv``
      - SRAM simulation models with the stuck-bit plusargs
 
-The runs drive every input from the top module, 0.1 ns after the sampling
-edge, and sample every output on the edge. The class only computes what to
-drive. This keeps the testbench free of races between its own assignments
-and the sampling of the DUT and of the assertions.
+The runs drive every input from the top module and sample every output on
+the rising edge. The class only computes what to drive. The beat, fetch and
+report inputs change on the falling edge of ``clk``, and only in cycles where
+one of them changes, so that an idle cycle costs the simulator no extra time
+step. The APB master drives 0.1 ns after the ``apb_clk`` edge. An access that
+a run asks for as soon as the previous one completes follows it back to
+back, with its setup phase in the next cycle. Driving away from the sampling
+edge keeps the testbench free of races between its own assignments and the
+sampling of the DUT and of the assertions.
 
 ``clk`` runs at ``+period_ns`` (0.8889 ns by default) and ``apb_clk`` at
 5.0 ns with a random phase from ``+seed``. The testbench uses its own
@@ -64,6 +69,14 @@ objects, the model lists every signature word that a window reads and that
 is still unknown, and the run clears those words before traffic. During
 traffic an unknown word is an error of the testbench. Because of this the
 runs do not rely on the SRAM contents after power-up or after memory BIST.
+
+Planning also marks every signature word, rule and field selection that a
+window reads. A run loads only those entries, together with the salts and
+the open rule, and the model forgets the staged entries that no planned
+object reads. A run therefore writes only the entries its objects need, and
+an object that reached one of the left-out entries would be reported as
+reading an unknown entry. Each run prints the number of table writes, the
+cycles they took and the number of entries left out.
 
 Engine
 ------
@@ -232,15 +245,17 @@ Runs
      - Counterexample 5: an object with four fetched probes and eight of
        their lines in the history, answered with 3, 4, 5, 6 and 10 idle
        cycles after the first line of each reply.
-     - The object is reported every time, with four fetch requests.
+     - The object is reported every time, with four fetch requests, and
+       each case ends within 1,000 cycles.
      -
 
 Directed cases worked by hand
 -----------------------------
 
 These reports are checked both against the model and against the numbers
-below. The tables are those of the formats plus the directed entries in
-``ftc_tb_pkg.sv``.
+below. The tables are planned from those of the formats plus the directed
+entries in ``ftc_tb_pkg.sv``, and the entries that the run's objects read
+are loaded.
 
 .. list-table::
    :header-rows: 1

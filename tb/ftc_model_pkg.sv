@@ -43,6 +43,11 @@ package ftc_model_pkg;
   int          clear_ram [$];
   int          clear_bucket [$];
 
+  // Entries that a window read while planning, so that only those are loaded
+  bit          sig_used [LANES][SIG_RAMS][BUCKETS];
+  bit          rule_used [RULES];
+  bit          field_sel_used [FIELD_SELECTIONS];
+
   // Windows issued by the workload's objects
   longint      probe_counter;
 
@@ -150,6 +155,26 @@ package ftc_model_pkg;
     end
   endfunction
 
+  // Tell whether planning read an entry. Salts and the open rule count as read.
+  function automatic bit entry_used(input int unit, input int table_id, input int addr);
+    if (unit < LANES && table_id < SIG_RAMS)
+      return sig_used[unit][table_id][addr & 8'hff];
+    if (unit == UNIT_SEQ && table_id == TABLE_RULE)
+      return rule_used[addr & 8'h7f];
+    if (unit == UNIT_SEQ && table_id == TABLE_FIELD_SEL)
+      return field_sel_used[addr & 8'h0f];
+    return 1;
+  endfunction
+
+  function automatic void forget_entry(input int unit, input int table_id, input int addr);
+    if (unit < LANES && table_id < SIG_RAMS)
+      sig_known[unit][table_id][addr & 8'hff] = 0;
+    else if (unit == UNIT_SEQ && table_id == TABLE_RULE)
+      rule_known[addr & 8'h7f] = 0;
+    else if (unit == UNIT_SEQ && table_id == TABLE_FIELD_SEL)
+      field_sel_known[addr & 8'h0f] = 0;
+  endfunction
+
   // Matching
 
   function automatic logic [7:0] rotl8(input logic [7:0] value, input int n);
@@ -167,6 +192,8 @@ package ftc_model_pkg;
   // Read a signature word, noting an unknown one while planning
   function automatic logic [63:0] read_sig(input int lane, input int ram, input int bucket,
                                            input bit planning, inout int unknown);
+    if (planning)
+      sig_used[lane][ram][bucket] = 1;
     if (sig_known[lane][ram][bucket])
       return sig_word[lane][ram][bucket];
     if (planning) begin
@@ -348,6 +375,10 @@ package ftc_model_pkg;
         tree[index] = probe;
         if (!rule_known[applied] || !field_sel_known[probe.field_sel])
           unknown++;
+        if (planning) begin
+          rule_used[applied] = 1;
+          field_sel_used[probe.field_sel] = 1;
+        end
         rule_bits = rule_word[applied];
         selection = field_sel[probe.field_sel];
         field_a = 96'(field_value(window, selection[5:0], selection[7:6]));

@@ -83,104 +83,113 @@ module ftc_tb;
   a_apb_held: assert property (@(posedge bus.apb_clk) disable iff (!bus.apb_rst_n)
     bus.apb_psel && !(bus.apb_penable && bus.apb_pready) |=> bus.apb_psel && $stable({bus.apb_pwrite, bus.apb_paddr, bus.apb_pwdata}));
 
-  // Step the engine on every core clock edge and drive what it chose 0.1 ns
-  // later, so that no sampling process sees a value driven at the same edge
+  // Step the engine on every rising clk edge and drive what it chose on the
+  // falling edge, so that no sampling process sees a value driven at the
+  // edge it samples on. A cycle that changes no input drives nothing.
   always @(posedge bus.clk)
     if (bench != null) begin
       bench.engine_step();
-      #(0.1);
-      bus.seg_valid = bench.next_seg_valid;
-      bus.seg_data = bench.next_seg_data;
-      bus.seg_obj = bench.next_seg_obj;
-      bus.seg_offset = bench.next_seg_offset;
-      bus.seg_len = bench.next_seg_len;
-      bus.seg_open = bench.next_seg_open;
-      bus.seg_close = bench.next_seg_close;
-      bus.fetch_ready = bench.next_fetch_ready;
-      bus.rep_ready = bench.next_rep_ready;
+      if ({bench.next_seg_valid, bench.next_seg_data, bench.next_seg_obj, bench.next_seg_offset, bench.next_seg_len,
+           bench.next_seg_open, bench.next_seg_close, bench.next_fetch_ready, bench.next_rep_ready}
+          !== {bus.seg_valid, bus.seg_data, bus.seg_obj, bus.seg_offset, bus.seg_len, bus.seg_open, bus.seg_close,
+               bus.fetch_ready, bus.rep_ready}) begin
+        @(negedge bus.clk);
+        bus.seg_valid = bench.next_seg_valid;
+        bus.seg_data = bench.next_seg_data;
+        bus.seg_obj = bench.next_seg_obj;
+        bus.seg_offset = bench.next_seg_offset;
+        bus.seg_len = bench.next_seg_len;
+        bus.seg_open = bench.next_seg_open;
+        bus.seg_close = bench.next_seg_close;
+        bus.fetch_ready = bench.next_fetch_ready;
+        bus.rep_ready = bench.next_rep_ready;
+      end
     end
 
-  // Make the reset edges that the runs schedule, at their exact times.
-  // A run schedules an edge at least 2 ns ahead, so a look every
-  // nanosecond is enough.
-  task automatic follow_resets();
+  // Make the reset edges that the runs schedule, at their exact times
+  task automatic follow_core_reset();
     forever begin
-      #(1.0);
-      for (int k = 0; k < 2; k++) begin
-        real core_at;
-        real apb_at;
-        bit core_due;
-        bit apb_due;
-        core_at = bench.core_edge_at;
-        apb_at = bench.apb_edge_at;
-        core_due = core_at > 0.0 && core_at < $realtime + 1.0;
-        apb_due = apb_at > 0.0 && apb_at < $realtime + 1.0;
-        if (core_due && (!apb_due || core_at <= apb_at)) begin
-          #(core_at - $realtime);
-          bus.rst_n = bench.core_edge_level;
-          bench.core_edge_at = 0.0;
-        end else if (apb_due) begin
-          #(apb_at - $realtime);
-          bus.apb_rst_n = bench.apb_edge_level;
-          bench.apb_edge_at = 0.0;
-        end
-      end
+      @(core_edge_scheduled);
+      #(bench.core_edge_at - $realtime);
+      bus.rst_n = bench.core_edge_level;
+      bench.core_edge_at = 0.0;
+      -> core_edge_made;
+    end
+  endtask
+
+  task automatic follow_apb_reset();
+    forever begin
+      @(apb_edge_scheduled);
+      #(bench.apb_edge_at - $realtime);
+      bus.apb_rst_n = bench.apb_edge_level;
+      bench.apb_edge_at = 0.0;
+      -> apb_edge_made;
     end
   endtask
 
   // APB master: one access at a time, asked for by the runs. It samples
   // on the apb_clk edge and drives 0.1 ns after it, so that no sampling
-  // process sees a value driven at the same edge.
+  // process sees a value driven at the same edge. An access that the run
+  // asks for as soon as the last one completes follows it back to back, with
+  // its setup phase in the next cycle.
   initial begin
     int waits;
     bit in_reset;
+    bit reset_at_edge;
     forever begin
       @(posedge bus.apb_clk);
       if (bench == null || !bench.apb_request)
         continue;
       in_reset = !bus.apb_rst_n;
-      bench.apb_answer_aborted = 0;
       #(0.1);
-      bus.apb_psel = 1'b1;
-      bus.apb_penable = 1'b0;
-      bus.apb_pwrite = bench.apb_request_write;
-      bus.apb_paddr = bench.apb_request_addr;
-      bus.apb_pwdata = bench.apb_request_wdata;
-      @(posedge bus.apb_clk);
-      waits = 0;
-      if (!bus.apb_rst_n && !in_reset) begin
-        bench.apb_answer_aborted = 1;
-      end else begin
-        #(0.1);
-        bus.apb_penable = 1'b1;
-        forever begin
-          @(posedge bus.apb_clk);
-          if (!bus.apb_rst_n && !in_reset) begin
-            bench.apb_answer_aborted = 1;
-            break;
-          end
-          if (bus.apb_rst_n)
-            in_reset = 0;
-          if (bus.apb_pready)
-            break;
-          waits++;
-          if (waits > 4000) begin
-            bench.fail($sformatf("APB access to 0x%03h never completes", bench.apb_request_addr));
-            break;
+      do begin
+        bench.apb_answer_aborted = 0;
+        bus.apb_psel = 1'b1;
+        bus.apb_penable = 1'b0;
+        bus.apb_pwrite = bench.apb_request_write;
+        bus.apb_paddr = bench.apb_request_addr;
+        bus.apb_pwdata = bench.apb_request_wdata;
+        @(posedge bus.apb_clk);
+        waits = 0;
+        if (!bus.apb_rst_n && !in_reset) begin
+          bench.apb_answer_aborted = 1;
+        end else begin
+          #(0.1);
+          bus.apb_penable = 1'b1;
+          forever begin
+            @(posedge bus.apb_clk);
+            if (!bus.apb_rst_n && !in_reset) begin
+              bench.apb_answer_aborted = 1;
+              break;
+            end
+            if (bus.apb_rst_n)
+              in_reset = 0;
+            if (bus.apb_pready)
+              break;
+            waits++;
+            if (waits > 4000) begin
+              bench.fail($sformatf("APB access to 0x%03h never completes", bench.apb_request_addr));
+              break;
+            end
           end
         end
-      end
-      bench.apb_answer_rdata = bus.apb_prdata;
-      bench.apb_answer_error = bus.apb_pslverr;
-      if (bench.trace)
-        $display("[%0d] apb %s 0x%03h data 0x%08h/0x%08h pslverr %0d after %0d waits", bench.cycle,
-                 bench.apb_request_write ? "write" : "read", bench.apb_request_addr, bench.apb_request_wdata,
-                 bench.apb_answer_rdata, bench.apb_answer_error, waits);
-      #(0.1);
-      bus.apb_psel = 1'b0;
-      bus.apb_penable = 1'b0;
-      bench.apb_accesses++;
-      bench.apb_request = 0;
+        reset_at_edge = !bus.apb_rst_n;
+        bench.apb_answer_rdata = bus.apb_prdata;
+        bench.apb_answer_error = bus.apb_pslverr;
+        if (bench.trace)
+          $display("[%0d] apb %s 0x%03h data 0x%08h/0x%08h pslverr %0d after %0d waits", bench.cycle,
+                   bench.apb_request_write ? "write" : "read", bench.apb_request_addr, bench.apb_request_wdata,
+                   bench.apb_answer_rdata, bench.apb_answer_error, waits);
+        #(0.1);
+        bus.apb_psel = 1'b0;
+        bus.apb_penable = 1'b0;
+        bench.apb_accesses++;
+        bench.apb_request = 0;
+
+        // Give the run this time step to ask for its next access
+        #(0.1);
+        in_reset = reset_at_edge;
+      end while (bench.apb_request);
     end
   end
 
@@ -188,7 +197,8 @@ module ftc_tb;
     #(0.001);
     bench = new(bus);
     fork
-      follow_resets();
+      follow_core_reset();
+      follow_apb_reset();
     join_none
     bench.run();
   end

@@ -44,6 +44,12 @@ package ftc_tb_bench_pkg;
   localparam int SCRIPT_WAIT_FREE = 2;
   localparam int SCRIPT_ROGUE = 3;
 
+  // Reset edges scheduled for the testbench top to make, and made
+  event        core_edge_scheduled;
+  event        apb_edge_scheduled;
+  event        core_edge_made;
+  event        apb_edge_made;
+
   typedef struct {
     int kind;
     int count;
@@ -791,13 +797,13 @@ package ftc_tb_bench_pkg;
       if (core) begin
         core_edge_level = level;
         core_edge_at = at;
-        while (core_edge_at > 0.0)
-          #(0.25);
+        -> core_edge_scheduled;
+        @(core_edge_made);
       end else begin
         apb_edge_level = level;
         apb_edge_at = at;
-        while (apb_edge_at > 0.0)
-          #(0.25);
+        -> apb_edge_scheduled;
+        @(apb_edge_made);
       end
     endtask
 
@@ -912,7 +918,9 @@ package ftc_tb_bench_pkg;
       stage_table.delete();
       stage_addr.delete();
       stage_data.delete();
-      $display("[%0d] %0d table writes loaded in %0d cycles", cycle, count, cycle - start);
+      $display("[%0d] %0d table writes loaded in %0d cycles, %0d unread entries left out", cycle, count, cycle - start,
+               unread_entries);
+      unread_entries = 0;
     endtask
 
     // Start-up and finish
@@ -2049,7 +2057,7 @@ package ftc_tb_bench_pkg;
         script_pause(200);
         script_send(held[i], 0);
         errors_before = errors;
-        wait_done(2000);
+        wait_done(1000);
         if (errors != errors_before) begin
           fail($sformatf("case 5 with %0d idle cycles: object %0d has %0d reply beats still to send, seg_ready low since cycle %0d",
                          gaps[i], held[i].id, held[i].reply_beats_left, ready_seen_cycle + 1));

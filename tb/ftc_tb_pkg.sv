@@ -255,6 +255,30 @@ package ftc_tb_pkg;
     clear_bucket.delete();
   endfunction
 
+  // Staged entries left out because no planned object reads them
+  int          unread_entries;
+
+  // Unstage the entries that planning never read and forget them in the
+  // model, so that a later read of one is reported as unknown
+  function automatic void drop_unused();
+    for (int i = stage_unit.size() - 1; i >= 0; i--)
+      if (!entry_used(stage_unit[i], stage_table[i], stage_addr[i])) begin
+        forget_entry(stage_unit[i], stage_table[i], stage_addr[i]);
+        stage_unit.delete(i);
+        stage_table.delete(i);
+        stage_addr.delete(i);
+        stage_data.delete(i);
+        unread_entries++;
+      end
+    for (int i = image_unit.size() - 1; i >= 0; i--)
+      if (!entry_used(image_unit[i], image_table[i], image_addr[i])) begin
+        image_unit.delete(i);
+        image_table.delete(i);
+        image_addr.delete(i);
+        image_data.delete(i);
+      end
+  endfunction
+
   // Restage every write since the tables were lost (memory BIST)
   function automatic void restage_image();
     int units [$];
@@ -537,7 +561,8 @@ package ftc_tb_pkg;
     return make_plain(between(1, 120));
   endfunction
 
-  // Plan objects against the staged tables and stage the clears they need
+  // Plan objects against the staged tables, stage the clears they need and
+  // drop the staged entries that none of them reads
   function automatic void plan(input ftc_object objects [$]);
     foreach (objects[i]) begin
       ftc_expect outcome;
@@ -546,6 +571,7 @@ package ftc_tb_pkg;
       outcome.evaluate(1);
     end
     stage_clears();
+    drop_unused();
   endfunction
 
   // Directed cases
