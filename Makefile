@@ -60,6 +60,41 @@ $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 
 top-synth top-floorplan top-place: lane-views seq-views
 
+# Later stages of the lane, each run again from the database of the one before
+LANE_RESULTS = $(BUILD)/lane/results/asap7/ftc_lane/base
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-final-views lane-signoff
+
+lane-cts:
+	$(call orfs,lane,place do-cts)
+
+lane-grt:
+	$(call orfs,lane,cts do-5_1_grt)
+
+lane-route:
+	$(call orfs,lane,grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Repair what the routed timing leaves, on the routed database, and hand the
+# result to the final stage as its routed stage
+lane-eco:
+	$(call orfs,lane,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,lane,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps)
+	cp $(LANE_RESULTS)/5_4_eco.odb $(LANE_RESULTS)/5_route.odb
+
+lane-final:
+	$(call orfs,lane,route do-finish do-gds)
+
+# Views of the routed lane, from its extracted parasitics, one corner a session
+lane-final-views:
+	for corner in slow fast; do \
+	  $(call orfs,lane,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_SOURCE=6_final VIEWS_SPEF=$(LANE_RESULTS)/6_final.spef \
+	    VIEWS_DIR=$(BUILD)/lane/views) || exit 1; \
+	done
+
+lane-signoff:
+	signoff run signoff/ftc_lane.toml -D root=$(patsubst $(CURDIR)/%,%,$(BUILD))/lane \
+	  --out $(patsubst $(CURDIR)/%,%,$(BUILD))/signoff
+
 model:
 	$(MAKE) -C model
 

@@ -802,6 +802,6 @@ module ftc_probe_q (
     .ready      (issued_bytes_ok)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !probe_valid || &issued_tag_ok && issued_bytes_ok);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !probe_valid || &issued_tag_ok && issued_bytes_ok);
 
 endmodule

@@ -12,3 +12,7 @@ top,place,-920.4,,,,,,top-place-4
 top,place,,,,,,,top-place-5
 top,place,-503.0,-162669,2.2,0,,4437,top-place-6
 seq,place,-753.2,-3988170,-9.3,0,,11991,seq-place-2
+lane,cts,-19.2,-158,9.9,,,2110,lane-route-1
+lane,grt,-11.7,-145,7.4,0,,2288,lane-route-1
+lane,route,-10.9,-116,6.2,0,0,2288,lane-route-1
+lane,final,5.1,0,6.2,0,0,2288,lane-route-2

@@ -22,3 +22,15 @@ export DIE_AREA = 0 0 121.824 82.08
 export CORE_AREA = 1.08 1.08 120.744 81.0
 export MAX_ROUTING_LAYER = M6
 export POST_FLOORPLAN_TCL = $(FTC_SCRIPTS)/lane_floorplan.tcl
+
+# Placement
+export FTC_SCAN_CHAINS = 2
+export POST_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FTC_SCRIPTS)/place_connect.tcl
+
+# Clock tree
+export FTC_CLOCK_PORT = clk
+export FTC_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FTC_SCRIPTS)/cts_macro_clocks.tcl
+export POST_CTS_TCL = $(FTC_SCRIPTS)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

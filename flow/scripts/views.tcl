@@ -38,9 +38,16 @@ close $sdc_file
 read_sdc $view_sdc
 puts "Views: $stem.odb at the $corner corner, constraints without driving cells"
 
-# Estimate wires from the placement
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+# Read the extracted wires of a routed level, with its clock tree propagated,
+# or estimate them from the placement
+if { [info exists ::env(VIEWS_SPEF)] } {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEWS_SPEF)
+  puts "Views: parasitics from $::env(VIEWS_SPEF), clocks propagated"
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 # Write the timing model and the abstract
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,26 @@
+# Routed Vt swaps
+
+# Swap the masters that eco.tcl chose, on the routed stage. A Vt twin has the
+# same footprint and pins, so every wire stands.
+set results $::env(RESULTS_DIR)
+if { [file exists $results/5_4_eco.odb] } {
+  puts "ECO: the repair routed its own changes, nothing to swap"
+  exit
+}
+read_db $results/5_3_fillcell.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set count 0
+set swap_file [open $results/5_4_eco_swaps.txt]
+while { [gets $swap_file line] >= 0 } {
+  lassign $line name master
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    error "ECO: no instance $name to swap"
+  }
+  $inst swapMaster [$db findMaster $master]
+  incr count
+}
+close $swap_file
+puts "ECO: $count Vt swaps on the routed stage"
+write_db $results/5_4_eco.odb
