@@ -43,6 +43,11 @@ $(LEVELS:=-report): %-report:
 	RESULTS_DIR=$(BUILD)/$*/results/asap7/ftc_$*/base PICTURES_DIR=$(BUILD)/$*/pictures \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -gui flow/scripts/picture.tcl
 
+# Setup timing of the synthesized netlist, without placement
+.PHONY: $(LEVELS:=-synth-timing)
+$(LEVELS:=-synth-timing): %-synth-timing:
+	$(call orfs,$*,synth run RUN_SCRIPT=$(CURDIR)/flow/scripts/synth_timing.tcl RUN_LOG_NAME_STEM=synth_timing)
+
 # Partition views for the top, one corner per session
 define views_rule
 $(1)-views: $(BUILD)/$(1)/views/ftc_$(1).lef
