@@ -305,7 +305,8 @@ Edges count from the probe issue register at edge 0.
        with a hit, own rule for kind F). No read is made for an S probe
        without a hit or for fetch and truncation entries.
    * - 11
-     - Rule in the capture register
+     - Rule in the capture register, and the field sums ``A + B`` and
+       ``A + (B[15:0] + B[31:16])`` that the rule may select
    * - 12
      - ``m`` terms, ``(bit18 ? o : 0) + k`` and the shift count
    * - 13
@@ -404,24 +405,66 @@ issues.
 A fetched probe can also become ready on the lines of another reply and
 resolve before its own reply arrives, or even before its request has left
 the top's fetch buffer. The slot states therefore cannot tell when the
-object is answered. The report unit keeps a count of reply beats owed to
-each object instead. The fetch entry's resolution adds the number of lines
-that its window touches (2 when ``o[4:0]`` is 16 or less, else 3), and the
-commit of each re-sent beat's check subtracts 1. Both report requests are
-held while the count, after the subtraction of the same cycle, is not zero.
-An object has at most 32 probes, each fetched at most once, so the count
-never exceeds 96. Because the count covers requests still in the top's
-buffer, no fetch request can leave after its object has been reported.
+object is answered. Instead, the report unit keeps a table of the objects
+that are owed reply beats. It has 16 entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - valid
+     - 1
+     - The entry belongs to an object
+   * - object
+     - 8
+     - Object ID
+   * - count
+     - 7
+     - Reply beats still owed, at most 96 (32 probes, each fetched once,
+       3 lines each)
+
+The fetch entry's resolution adds the number of lines that its window
+touches (2 when ``o[4:0]`` is 16 or less, else 3) to its object's entry, or
+takes the lowest free entry when the object has none. The addition is
+written one cycle after the resolution, and the fetch waiting for it
+already counts as owed. The commit of each re-sent beat's check subtracts 1,
+and an entry whose count reaches 0 is freed. An object without an entry
+owes nothing. Both report requests are held while the object's count,
+after the subtraction of the same cycle, is not zero. Because the count
+covers requests still in the top's buffer, no fetch request can leave after
+its object has been reported.
+
+A fetch entry issues only while ``fetch_room`` is 1. The report unit
+registers it from the valid bits of the table alone, as four or more free
+entries after a fetch waiting for its addition and a fetch that may
+resolve in the same cycle have each taken one. Every fetch entry between
+issue and resolution holds one of the four fetch credits, so each
+resolution finds its object's entry or a free one. An assertion in the
+report unit checks this.
 
 Report and free
 ---------------
 
 A report leaves in ``rep_valid`` and ``rep_data`` when one of the eight
 report credits is left, and its ID is pushed into an eight-entry FIFO. The
-resolution stage has priority over a close check when both ask in one
-cycle. A report that finds no credit, or loses that priority, is not kept.
-The report unit remembers that a report is owed and starts a sweep once a
-credit has returned.
+resolution stage's request is registered and decided one cycle after the
+resolution, so the re-sent beat subtracted in that cycle is counted too.
+This covers the check of the last reply beat when it commits in the cycle
+of the resolution, because that check still sees the probe's slot occupied
+and does not ask.
+
+A check asks only while ``c2_reported`` shows no report out for its object.
+The report unit also drops a check's request itself when the ID is in the
+FIFO of sent IDs, is reported by the resolution stage in the same cycle, or
+was freed at the last edge (``free_valid``). A request formed a cycle
+before it reaches the report unit therefore cannot report an object twice.
+
+The resolution stage has priority over a close check when both ask in one
+cycle. A report that finds no credit, or loses that priority to another
+object, is not kept. The report unit remembers that a report is owed and
+starts a sweep once a credit has returned.
 
 When ``rep_credit`` arrives, the oldest ID leaves the FIFO. At the next edge
 ``free_valid`` and ``free_obj`` rise, and at the same edge the byte-valid

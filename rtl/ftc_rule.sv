@@ -54,6 +54,10 @@ module ftc_rule (
   logic [11:4][31:0] field_b;
   logic [11:5][16:0] fold_b;
 
+  logic [32:0]  a_plus_b;
+  logic [32:0]  a_plus_fold;
+  logic [3:0][1:0][32:0] b_terms;
+  logic [3:0][1:0][32:0] m_terms;
   logic [33:0]  sum_1;
   logic [32:0]  sum_2;
   logic [20:0]  base;
@@ -135,16 +139,36 @@ module ftc_rule (
     end
   end
 
-  // Add the terms of the rule
+  // Add A to both B terms ahead of the rule
+  // The rule word is captured only at edge 11, so every sum that it can ask
+  // for is formed from the fields beforehand and the rule bits only select.
+  // The largest term, A + B + 1, stays below 2^33.
   always_ff @(posedge clk) begin
-    logic [32:0] b_term;
-    case (rule_rdata[22:21])
-      2'd1:    b_term = {1'b0, field_b[11]};
-      2'd2:    b_term = {16'd0, fold_b[11]};
-      default: b_term = '0;
-    endcase
-    sum_1 <= (rule_rdata[19] ? {2'b0, field_a[11]} : 34'd0) + {1'b0, b_term} + 34'(rule_rdata[23]);
-    sum_2 <= b_term + 33'(rule_rdata[23]);
+    a_plus_b <= {1'b0, field_a[10]} + {1'b0, field_b[10]};
+    a_plus_fold <= {1'b0, field_a[10]} + {16'd0, fold_b[10]};
+  end
+
+  // Form each term without and with the added one
+  always_comb begin
+    for (int code = 0; code < 4; code++) begin
+      b_terms[code][0] = '0;
+      m_terms[code][0] = {1'b0, field_a[11]};
+    end
+    b_terms[1][0] = {1'b0, field_b[11]};
+    m_terms[1][0] = a_plus_b;
+    b_terms[2][0] = {16'd0, fold_b[11]};
+    m_terms[2][0] = a_plus_fold;
+    for (int code = 0; code < 4; code++) begin
+      b_terms[code][1] = b_terms[code][0] + 33'd1;
+      m_terms[code][1] = m_terms[code][0] + 33'd1;
+    end
+  end
+
+  // Select the terms of the rule
+  always_ff @(posedge clk) begin
+    sum_1 <= {1'b0, rule_rdata[19] ? m_terms[rule_rdata[22:21]][rule_rdata[23]]
+                                   : b_terms[rule_rdata[22:21]][rule_rdata[23]]};
+    sum_2 <= b_terms[rule_rdata[22:21]][rule_rdata[23]];
     base <= (rule_rdata[18] ? {1'b0, offset_e11} : 21'd0) + {5'd0, rule_rdata[15:0]};
     shift <= rule_rdata[20] ? field_a[11][4:0] : 5'd0;
     enable_x1 <= {rule_rdata[35], rule_rdata[16]};

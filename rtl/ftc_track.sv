@@ -73,8 +73,11 @@ module ftc_track (
   logic        orphan_drop;
   logic        accept;
   logic [11:0] merge_hit;
+  logic [11:0] merge_pick;
   logic        merge;
   logic [3:0]  merge_slot;
+  logic [31:0] merge_bytes;
+  logic [6:0]  beat_end;
   logic [31:0] beat_mask;
   logic [31:0] new_bytes;
   logic [3:0]  write_slot;
@@ -117,16 +120,25 @@ module ftc_track (
 
   // Find a slot holding the same line
   always_comb begin
-    merge_slot = '0;
     for (int s = 0; s < 12; s++) begin
       merge_hit[s] = mir_valid[s] && mir_obj[s] == beat_obj_q && mir_line[s] == beat_line_q;
-      if (merge_hit[s]) begin
-        merge_slot = 4'(s);
-      end
     end
   end
 
   assign merge = |merge_hit;
+
+  // Keep the highest slot that hits
+  always_comb begin
+    merge_slot = '0;
+    merge_bytes = '0;
+    for (int s = 0; s < 12; s++) begin
+      merge_pick[s] = merge_hit[s] && (merge_hit >> (s + 1)) == 12'd0;
+      if (merge_pick[s]) begin
+        merge_slot = merge_slot | 4'(s);
+        merge_bytes = merge_bytes | slot_bytes[s];
+      end
+    end
+  end
 
   // Pick the oldest slot that nothing needs
   // Slots that a check or a new child is matching this cycle are taken only
@@ -169,30 +181,40 @@ module ftc_track (
   assign write_slot = merge ? merge_slot : victim;
 
   // Build the byte mask of the beat
-  always_comb begin
-    beat_mask = '0;
-    for (int i = 0; i < 32; i++) begin
-      if (i >= int'(beat_start_q) && i < int'(beat_start_q) + int'(beat_len_q)) begin
-        beat_mask[i] = 1'b1;
-      end
-    end
-  end
+  assign beat_end = {2'b00, beat_start_q} + {1'b0, beat_len_q};
+  assign beat_mask = (32'hFFFF_FFFF << beat_start_q)
+                     & (beat_end[6:5] != 2'b00 ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF << beat_end[4:0]));
 
-  assign new_bytes = merge ? slot_bytes[merge_slot] | beat_mask : beat_mask;
+  assign new_bytes = merge_bytes | beat_mask;
 
   // Count runs of valid bytes from each end of the line
-  always_comb begin
-    new_top = 6'd32;
-    new_bottom = 6'd32;
+  // Neighbouring blocks are merged in five levels, and a block keeps a count
+  // only while it is not full. Each level writes entry b after reading 2b and
+  // 2b + 1, so the arrays are reused in place.
+  function automatic logic [5:0] low_run(input logic [31:0] bytes);
+    logic [31:0] full;
+    logic [31:0][4:0] count;
     for (int i = 0; i < 32; i++) begin
-      if (!new_bytes[i] && new_bottom == 6'd32) begin
-        new_bottom = 6'(i);
-      end
-      if (!new_bytes[31 - i] && new_top == 6'd32) begin
-        new_top = 6'(i);
+      full[i] = bytes[i];
+      count[i] = '0;
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int b = 0; b < (16 >> level); b++) begin
+        count[b] = full[2*b] ? count[2*b+1] | 5'(1 << level) : count[2*b];
+        full[b] = full[2*b] && full[2*b+1];
       end
     end
-  end
+    return full[0] ? 6'd32 : {1'b0, count[0]};
+  endfunction
+
+  function automatic logic [31:0] reversed(input logic [31:0] bytes);
+    for (int i = 0; i < 32; i++) begin
+      reversed[i] = bytes[31 - i];
+    end
+  endfunction
+
+  assign new_bottom = low_run(new_bytes);
+  assign new_top = low_run(reversed(new_bytes));
 
   // Update the mirror
   always_ff @(posedge clk) begin
