@@ -37,7 +37,7 @@ Units
        RAM 1) with its forwarding
    * - ``ftc_report``
      - Report register, report credits, the FIFO of sent IDs, the count of
-       reply beats owed to each object (256 x 7 bits) and the free sequence
+       reply beats owed (16 objects at a time) and the free sequence
    * - ``ftc_seq_match``, ``ftc_seq_ready``
      - Line lookup in the mirror and byte-coverage test, used by the beat
        checks (four copies) and by the child checks (two copies)
@@ -263,7 +263,8 @@ The issue queue holds eight entries of three kinds.
      - ``cfg_hold`` is 0 and ``ctl_tables_valid`` is 1
      - the window's hit and rule are applied
    * - fetch
-     - a fetch credit is left (the credit is taken at issue)
+     - a fetch credit is left (the credit is taken at issue) and
+       ``fetch_room`` is 1
      - ``fetch_valid`` pulses, the slot becomes fetched
    * - truncation
      - always
@@ -455,11 +456,13 @@ This covers the check of the last reply beat when it commits in the cycle
 of the resolution, because that check still sees the probe's slot occupied
 and does not ask.
 
-A check asks only while ``c2_reported`` shows no report out for its object.
-The report unit also drops a check's request itself when the ID is in the
-FIFO of sent IDs, is reported by the resolution stage in the same cycle, or
-was freed at the last edge (``free_valid``). A request formed a cycle
-before it reaches the report unit therefore cannot report an object twice.
+The check's report request, its re-sent beat and its close are registered
+after C2, so the report unit and the closed flops see them one cycle after
+the commit, in step with the resolution stage's registered request. The
+report unit drops a check's request when the ID is in the FIFO of sent IDs,
+is reported by the resolution stage in the same cycle, or was freed at the
+last edge (``free_valid``). A request formed a cycle before it reaches the
+report unit therefore cannot report an object twice.
 
 The resolution stage has priority over a close check when both ask in one
 cycle. A report that finds no credit, or loses that priority to another

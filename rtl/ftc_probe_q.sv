@@ -83,7 +83,6 @@ module ftc_probe_q (
   output logic                   c2_rep_req,
   output logic [7:0]             c2_rep_obj,
   output logic [23:0]            c2_rep_word,
-  input  logic                   c2_reported,
   output logic                   c2_resent,
 
   output logic                   probe_valid,
@@ -522,18 +521,28 @@ module ftc_probe_q (
   assign commit = c2_valid && !fail;
 
   // Report an object that closed with nothing left
-  assign c2_rep_req = commit && active[c2_request.obj] && c2_cover.closed && all_free && !open_waits
-                      && !c2_reported;
-  assign c2_rep_obj = c2_request.obj;
-  assign c2_rep_word = final_probe[3][23:0];
-  assign c2_resent = commit && c2_request.pin && !c2_request.sweep;
+  // The report unit takes the request and the re-sent count a cycle after
+  // the commit, and itself drops a request for an object already reported,
+  // so the decision does not wait for its 256-way decodes.
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      c2_rep_req <= 1'b0;
+      c2_resent <= 1'b0;
+      set_closed <= 1'b0;
+    end else begin
+      c2_rep_req <= commit && active[c2_request.obj] && c2_cover.closed && all_free && !open_waits;
+      c2_resent <= commit && c2_request.pin && !c2_request.sweep;
+      set_closed <= commit && c2_request.close && !c2_request.sweep;
+    end
+    c2_rep_obj <= c2_request.obj;
+    c2_rep_word <= final_probe[3][23:0];
+    set_closed_obj <= c2_request.obj;
+  end
 
   // Announce the close to the probes in flight
   assign bc_valid = c2_valid && c2_request.close && !c2_request.sweep;
   assign bc_obj = c2_request.obj;
   assign bc_end = c2_cover.obj_end;
-  assign set_closed = commit && c2_request.close && !c2_request.sweep;
-  assign set_closed_obj = c2_request.obj;
 
   // Write back coverage, two objects to a word
   always_ff @(posedge clk) begin

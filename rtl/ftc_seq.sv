@@ -210,7 +210,6 @@ module ftc_seq (
   logic              c2_rep_req;
   logic [7:0]        c2_rep_obj;
   logic [23:0]       c2_rep_word;
-  logic              c2_reported;
   logic              c2_resent;
   logic              rep_rescan;
   logic              fetch_room;
@@ -500,7 +499,6 @@ module ftc_seq (
     .c2_rep_req     (c2_rep_req),
     .c2_rep_obj     (c2_rep_obj),
     .c2_rep_word    (c2_rep_word),
-    .c2_reported    (c2_reported),
     .c2_resent      (c2_resent),
     .probe_valid    (probe_valid),
     .probe_tag      (probe_tag),
@@ -636,8 +634,6 @@ module ftc_seq (
     .pipe_busy       (pipe_busy)
   );
 
-  assign fetch_room = 1'b1;
-
   ftc_report u_report (
     .clk          (clk),
     .rst_n        (rst_q),
@@ -650,8 +646,8 @@ module ftc_seq (
     .c2_rep_req   (c2_rep_req),
     .c2_rep_obj   (c2_rep_obj),
     .c2_rep_word  (c2_rep_word),
-    .c2_reported  (c2_reported),
     .c2_resent    (c2_resent),
+    .fetch_room   (fetch_room),
     .rep_valid    (rep_valid),
     .rep_data     (rep_data),
     .rep_credit   (rep_credit_q),

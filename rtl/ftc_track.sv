@@ -352,6 +352,6 @@ module ftc_track (
   end
 
   // Every beat received finds a slot
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_now || victim_found);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_now || victim_found);
 
 endmodule
