@@ -103,10 +103,19 @@ module ftc_lane #(
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
   end
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      checking <= 1'b1;
+    end
+  end
+
 
   // Table writes come only in issue gaps
   always_ff @(posedge clk) begin
-    if (rst_n_q) begin
+    if (checking && rst_n_q) begin
       assert (!(cfg_valid_q && win_valid_q));
     end
   end

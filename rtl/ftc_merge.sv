@@ -80,10 +80,19 @@ module ftc_merge (
     mhit_rule  <= best_rule;
     mhit_prio  <= best_prio;
   end
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
 
   // Check that the lanes answer in step
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (hit_valid == {LANES{hit_valid[0]}});
       assert (!hit_valid[0] || (hit_tag == {LANES{hit_tag[0]}}));
     end

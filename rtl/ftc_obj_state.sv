@@ -493,11 +493,20 @@ module ftc_obj_state (
     end
   end
 
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // The window and the merged hit arrive three and nine edges after issue
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
                    win_valid_q == (stage[3].valid && stage[3].kind == QK_PROBE)
                    && (!win_valid_q || win_tag_q == stage[3].tag));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1)
                    mhit_valid_q == (stage[9].valid && stage[9].kind == QK_PROBE)
                    && (!mhit_valid_q || mhit_tag_q == stage[9].tag));
 

@@ -101,10 +101,19 @@ module ftc_out_buf #(
   end
 
   assign empty = ~out_valid & (count_q == '0);
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
 
   // Check that the sender keeps to its credits
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(push && !pop && (count_q == CW'(STORE))));
     end
   end

@@ -811,6 +811,15 @@ module ftc_probe_q (
     .ready      (issued_bytes_ok)
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !probe_valid || &issued_tag_ok && issued_bytes_ok);
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !probe_valid || &issued_tag_ok && issued_bytes_ok);
 
 endmodule

@@ -274,8 +274,17 @@ module ftc_report (
     free_obj <= free_now_obj;
   end
 
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Check that every fetch finds an entry and every re-sent beat is owed
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || bist_clear) !allocate || |spare);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || bist_clear) !c2_resent || |c2_match);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1 || bist_clear) !allocate || |spare);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1 || bist_clear) !c2_resent || |c2_match);
 
 endmodule

@@ -189,10 +189,19 @@ module ftc_seg_in (
   end
 
   assign empty = ~in_valid_q & ~skid_valid_q & ~beat_valid & ~delay_valid_q;
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
 
   // Check that no accepted beat is overwritten
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(seg_ready && in_held));
     end
   end

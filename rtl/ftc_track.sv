@@ -351,7 +351,16 @@ module ftc_track (
     end
   end
 
+  // Check only once a reset has been seen, since the flops start unknown
+  logic checking;
+  initial checking = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Every beat received finds a slot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_now || victim_found);
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !alloc_now || victim_found);
 
 endmodule
