@@ -259,7 +259,7 @@ module ftc_cfg (
       bist_start   <= 1'b0;
       bist_done_q  <= 1'b0;
     end else begin
-      unique case (bist_state_q)
+      case (bist_state_q)
         BIST_IDLE: begin
           if (bist_request && bist_allowed) begin
             bist_start   <= 1'b1;
@@ -278,6 +278,10 @@ module ftc_cfg (
             bist_done_q  <= 1'b1;
             bist_state_q <= BIST_IDLE;
           end
+        end
+        default: begin
+          bist_start   <= 1'b0;
+          bist_state_q <= BIST_IDLE;
         end
       endcase
     end
