@@ -10,37 +10,42 @@ to 256 objects in flight with a 32-bit class report. It is built in ASAP7 at
 four times, and the sequencer `ftc_seq`, with 23 SRAM macros, memory BIST and
 scan. The flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-**This design is not signed off.** Every level is synthesized at full size;
-the lane and the sequencer are placed; the top is not placed yet. What is
-open is listed below and in `signoff/pending`.
+**This design is not signed off.** The lane is routed to GDS and passes
+every sign-off check except those that run the top testbench (bench,
+gate-level runs, coverage, mutants, power and IR drop). The sequencer and the top are placed at full size, and the sequencer
+misses timing and its size limit. What is open is listed below and in
+`signoff/pending`.
 
-![Lane after placement, run lane-place-3](runs/lane-place-3.png)
+![Routed lane, run lane-route-2](runs/lane-route-2.png)
 
-The lane after placement (run `lane-place-3`): the four signature SRAMs stand
-on the north edge in facing pairs, with the compare array below them.
+The routed lane (run `lane-route-2`): the four signature SRAMs stand on the
+north edge in facing pairs, with the compare array below them and the pins
+on the south edge.
 
 ## Targets and measured figures
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps (placement: -45 ps) | +112.4 ps at placement | `lane-place-3` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -717.4 ps at placement (RTL path, see the run record) | `seq-place-1` |
-| Setup at SS, top | 0 ps | not placed | none |
-| Hold at SS and FF | 0 ps | lane +2.0 ps, sequencer -9.4 ps, ideal clocks only | `lane-place-3`, `seq-place-1` |
-| Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes in `signoff run --early` on every level | CI |
-| Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer; no bench run fires it | top bench |
-| Insertion delay, skew | 595 ps, 100 ps | no clock tree built yet | none |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 50.9%; sequencer 123.2 x 183.6 um at 52.3%; top planned 416.9 x 208.4 um | `lane-place-3`, `seq-place-1` |
-| Channels | at most 12 um | 12 um in the top floorplan script; not placed | none |
-| SLVT share | at most 32% | 0.0% in the lane and the sequencer | `lane-place-3`, `seq-place-1` |
-| Static IR | 3% per rail | not analysed | none |
-| BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a planted stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top bench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | scan flops in place, chains not stitched | none |
-| Beat rate | at least 99% | 45.7% | top bench `workload` |
-| Probe rate | at least 99% | 45.9% | top bench `workload` |
-| Cells, lane | 19,000 planned | 12,727 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | sizing (`runs/sizing.rst`) |
-| Cells, sequencer | 21,000 planned | about 66,000 at synthesis | sizing |
-| Cells, top | 12,000 planned | about 24,500 at synthesis | sizing |
+| Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
+| Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -634.9 ps at placement (RTL paths, see the run record) | `seq-place-3` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | -29.1 ps on functional paths at placement; scan enable -503 ps | `top-place-6` |
+| Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
+| Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
+| Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS, skew 31.5 ps | `lane-route-2` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | no top clock tree yet | none |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 136.7 x 204.1 um at 45.6%; top 475.7 x 237.9 um | `lane-route-2`, `seq-place-3`, `top-place-6` |
+| Channels | at most 12 um | 12 um in the top floorplan | `top-place-6` |
+| SLVT share | at most 32% | 0.0% at every level | `lane-route-2`, `seq-place-3`, `top-place-6` |
+| Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
+| BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, stitched; sequencer and top not stitched | `lane-route-1` |
+| Beat rate | at least 99% | 76.1% | top testbench `workload`, run record `workload-1` |
+| Probe rate | at least 99% | 76.5% | top testbench `workload` |
+| Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
+| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 73,467 at synthesis | `seq-place-3` |
+| Cells, top | 12,000 planned | about 26,100 of its own at synthesis | sizing (`runs/sizing.rst`) |
+| Testbench time | twelve runs under 15 s | 12.3 s of CPU run one by one; sign-off's sum was 19.5 s on a loaded machine | top testbench |
 
 SRAM timing and power rest on the kit's typical-only fakeram views, so every
 figure that involves them is an estimate.
@@ -53,6 +58,8 @@ figure that involves them is an estimate.
 | `make lane-place`, `make seq-place` | Synthesis, floorplan and placement of a partition under `build/` |
 | `make lane-views`, `make seq-views` | The partition's LEF and Liberty, one corner a session |
 | `make top-place` | The top with the partitions as macros |
+| `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
+| `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
 `build/` may be a link to a folder elsewhere. The tools the project needs are
@@ -69,19 +76,26 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 
 ## Open items
 
-- The sequencer does not sustain one beat a cycle: its check stage replays
-  and drains one object's decisions at a time, so `seg_ready` is low in about
-  half the cycles of the workload run. The beat and probe rates miss 99%.
-- The sequencer misses timing by 717 ps at placement on the slot-state write
-  decode, and is about three times its planned size.
-- The top is synthesized but not placed; no level has a clock tree, routing,
-  GDS or a full `signoff run`.
-- Scan chains are not stitched; mutants, coverage and gate-level simulation
-  have not been run, since the bench does not pass in full.
+- The sequencer does not sustain one beat a cycle (design review S8). The
+  workload asks for 1.03 resolutions a beat, because fetch entries pass
+  through the window pipeline, and bursts of three ready probes fill the
+  issue queue. Fetch and truncation entries must be resolved beside the
+  window pipeline.
+- A fetch reply that pauses while eight history slots are pinned deadlocks
+  (design review S7, testbench run `held_window`).
+- The sequencer misses timing by 635 ps at placement on paths from the
+  beat's drop decision through the check stage, and is 73,467 cells against
+  63,000 allowed. Its outline is not yet re-derived.
+- Gate-level runs of the lane pass 12 of 24. The reset runs fail from random
+  starting values, in RTL too, on the sentinel's table entry, and the cause
+  is not found yet.
+- The top is placed with the views of an earlier sequencer placement; it has
+  no clock tree, routing or GDS. The sequencer and the top have no scan
+  chains stitched.
+- Mutants, coverage, power and IR drop are not scored, since each needs a
+  passing workload run.
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
-- The Murphi models pass (messages 249,552 states, pipeline 933,155) and
-  found faults in the written rules (doc/model_checking.rst). Their seven
-  bench cases are not in the bench yet. The sequencer's admission rule can
-  deadlock when a check adds no new slot reference (case 5), and the
-  interface's wording on which probes hold slots must say queued or issued.
+- The Murphi models pass (messages 249,552 states, pipeline 933,155). Their
+  seven counterexamples are bench cases in the runs `model_cases` and
+  `held_window`.
