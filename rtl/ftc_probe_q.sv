@@ -32,6 +32,7 @@ module ftc_probe_q (
   input  logic [11:0][5:0]       mir_top,
   input  logic [11:0][5:0]       mir_bottom,
   input  logic                   alloc_now,
+  input  logic                   beat_present,
   input  logic [3:0]             alloc_slot,
   input  logic [7:0]             alloc_obj,
   input  logic [14:0]            alloc_line,
@@ -476,7 +477,7 @@ module ftc_probe_q (
       .slot       (c2_slot[k]),
       .mir_top    (mir_top),
       .mir_bottom (mir_bottom),
-      .alloc_now  (alloc_now),
+      .alloc_now  (beat_present),
       .alloc_slot (alloc_slot),
       .ready      (ready_bytes)
     );
@@ -517,7 +518,7 @@ module ftc_probe_q (
   // the children of the resolution stage
   assign decided_count = 3'(decided[0]) + 3'(decided[1]) + 3'(decided[2]) + 3'(decided[3]);
   assign fail = c2_valid && (|decided && {1'b0, queue_count} + {2'b0, decided_count} > 5'(QDEPTH - 2)
-                             || !check_admit && (|to_probe || |fetch_need));
+                             || !check_admit && (|to_probe || |fetch_left));
   assign commit = c2_valid && !fail;
 
   // Report an object that closed with nothing left

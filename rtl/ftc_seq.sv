@@ -95,6 +95,7 @@ module ftc_seq (
   logic [11:0][5:0]  mir_top;
   logic [11:0][5:0]  mir_bottom;
   logic              alloc_now;
+  logic              beat_present;
   logic [3:0]        alloc_slot;
   logic [7:0]        alloc_obj;
   logic [14:0]       alloc_line;
@@ -398,6 +399,7 @@ module ftc_seq (
     .mir_top        (mir_top),
     .mir_bottom     (mir_bottom),
     .alloc_now      (alloc_now),
+    .beat_present   (beat_present),
     .alloc_slot     (alloc_slot),
     .alloc_obj      (alloc_obj),
     .alloc_line     (alloc_line),
@@ -456,6 +458,7 @@ module ftc_seq (
     .mir_top        (mir_top),
     .mir_bottom     (mir_bottom),
     .alloc_now      (alloc_now),
+    .beat_present   (beat_present),
     .alloc_slot     (alloc_slot),
     .alloc_obj      (alloc_obj),
     .alloc_line     (alloc_line),

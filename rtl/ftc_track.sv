@@ -25,6 +25,7 @@ module ftc_track (
   output logic [11:0][5:0]  mir_top,
   output logic [11:0][5:0]  mir_bottom,
   output logic              alloc_now,
+  output logic              beat_present,
   output logic [3:0]        alloc_slot,
   output logic [7:0]        alloc_obj,
   output logic [14:0]       alloc_line,
@@ -175,6 +176,7 @@ module ftc_track (
 
   assign victim_found = |allowed;
   assign alloc_now = accept && !merge;
+  assign beat_present = beat_valid_q;
   assign alloc_slot = victim;
   assign alloc_obj = beat_obj_q;
   assign alloc_line = beat_line_q;
