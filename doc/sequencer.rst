@@ -204,8 +204,11 @@ A line number that carries past 2^15 never matches. The check reads the
 lengths of the runs of valid bytes that the mirror keeps, so each line costs
 one compare. The tag lookup (C1) and the byte test (C2) are one cycle apart.
 The lookup already accounts for the slot that the beat in the input
-register is taking at its edge, and the byte test drops any slot that is
-being rewritten at its own edge.
+register is taking at its edge. The byte test drops the slot that the
+tracker has chosen for the next new line whenever a beat is in its input
+register, even when that beat is then merged or dropped. The victim is chosen
+away from the slots that the check is matching, so this rarely delays a
+probe, and it keeps the beat's drop and merge decisions out of the check.
 
 Decisions in C2
 ~~~~~~~~~~~~~~~
