@@ -58,6 +58,18 @@ allows (1.5 times the specification's 42,000), and the outline, derived for
 87,130 cells, now holds it at 45.6%. Both are open, with the RTL timing, and
 the outline is left as it is until the timing changes settle.
 
-Not checked: hold with a clock tree, the power grid's drop and the router's
-DRC. The global route of the placement report was still removing overflow
-when this record was written.
+The placement report's global route needed extra iterations to remove
+overflow and ended with none (24.9% of the routing resources used, 620 mm of
+wire). The cell density (``seq-place-3.png``) is even under the register
+files and falls off along the east edge, which the 45.6% utilization leaves
+empty.
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   Total          3361884        837164           24.90%             0 /  0 /  0
+
+The last RTL change of this session, C2's conservative rewrite test, aims at
+the worst path of this run and was made after it, so it is not in these
+figures. Not checked: hold with a clock tree, the power grid's drop and the
+router's DRC.
