@@ -71,5 +71,9 @@ empty.
 
 The last RTL change of this session, C2's conservative rewrite test, aims at
 the worst path of this run and was made after it, so it is not in these
-figures. Not checked: hold with a clock tree, the power grid's drop and the
+figures. On the synthesized netlist of the RTL with it (``make
+seq-synth-timing``, ideal clocks, no wires) the worst slack is -466.4 ps, from
+the issue queue's entries through their slot references, the victim choice
+and C2 back into the queue, 23 logic cells deep. Not checked: hold with a
+clock tree, the power grid's drop and the
 router's DRC.

@@ -28,7 +28,7 @@ on the south edge.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -634.9 ps at placement (RTL paths, see the run record) | `seq-place-3` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -634.9 ps at placement (RTL paths, see the run record); -466.4 ps on the synthesized netlist of the landed RTL, no wires | `seq-place-3`; `make seq-synth-timing` |
 | Setup at SS, top | 0 ps (placement: -45 ps) | -29.1 ps on functional paths at placement; scan enable -503 ps | `top-place-6` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
