@@ -82,8 +82,13 @@ lassign [dict get $boxes apb] apb_x0 apb_y0 apb_x1 apb_y1
 lassign [dict get $boxes strip] strip_x0 strip_y0 strip_x1 strip_y1
 place_ports_on_edge {clk} south [expr { $segment_x0 + 4 }] [expr { $segment_x0 + 5 }] M5
 place_ports_on_edge {rst_n} south [expr { $segment_x0 + 6 }] [expr { $segment_x0 + 7 }] M5
-place_ports_on_edge [ports_matching {scan_*}] south \
-  [expr { $segment_x0 + 10 }] [expr { $segment_x1 - 2 }] M5
+place_ports_on_edge [ports_matching {scan_in* scan_out*}] south \
+  [expr { $segment_x0 + 10 }] [expr { $segment_x1 - 12 }] M5
+
+# Put scan_en at the east end of the scan pins, below the channel between the
+# sequencer and the lanes, to shorten its trunk to the lane pins. Behind those
+# pins the lanes' own trees take about 430 ps of the cycle.
+place_ports_on_edge {scan_en} south [expr { $segment_x1 - 10 }] [expr { $segment_x1 - 2 }] M5
 place_ports_on_edge [ports_matching {seg_*}] west \
   [expr { $segment_y0 + 2 }] [expr { $segment_y1 + 0.3 * $seq_height }] M4
 place_ports_on_edge [ports_matching {fetch_*}] west \
@@ -93,3 +98,6 @@ place_ports_on_edge [ports_matching {rep_*}] east \
 place_ports_on_edge [ports_matching {apb_*}] north \
   [expr { $apb_x0 + 2 }] [expr { $apb_x1 - 2 }] M5
 check_ports_placed
+
+# Split the scan enable by partition and region
+source $::env(FTC_SCRIPTS)/scan_enable_split.tcl

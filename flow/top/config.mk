@@ -24,14 +24,15 @@ export VERILOG_FILES = $(RTL)/ftc_pkg.sv \
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-# Partition views
-export ADDITIONAL_LEFS = $(FTC_ROOT)/build/lane/views/ftc_lane.lef \
-                         $(FTC_ROOT)/build/seq/views/ftc_seq.lef
-export ADDITIONAL_LIBS = $(FTC_ROOT)/build/lane/views/ftc_lane_slow.lib \
-                         $(FTC_ROOT)/build/seq/views/ftc_seq_slow.lib
+# Partition views, from the build root that holds this level's work folder
+VIEWS_ROOT = $(abspath $(WORK_HOME)/..)
+export ADDITIONAL_LEFS = $(VIEWS_ROOT)/lane/views/ftc_lane.lef \
+                         $(VIEWS_ROOT)/seq/views/ftc_seq.lef
+export ADDITIONAL_LIBS = $(VIEWS_ROOT)/lane/views/ftc_lane_slow.lib \
+                         $(VIEWS_ROOT)/seq/views/ftc_seq_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-                        $(FTC_ROOT)/build/lane/views/ftc_lane_fast.lib \
-                        $(FTC_ROOT)/build/seq/views/ftc_seq_fast.lib
+                        $(VIEWS_ROOT)/lane/views/ftc_lane_fast.lib \
+                        $(VIEWS_ROOT)/seq/views/ftc_seq_fast.lib
 
 # Floorplan: the die follows the partition stack
 export FTC_CHANNEL = 12.0

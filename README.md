@@ -29,14 +29,14 @@ on the south edge.
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | -634.9 ps at placement (RTL paths, see the run record); -466.4 ps on the synthesized netlist of the landed RTL, no wires | `seq-place-3`; `make seq-synth-timing` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | -29.1 ps on functional paths at placement; scan enable -503 ps | `top-place-6` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | +23.7 ps on functional paths and +9.6 ps on the scan enable at placement, with partition views of an earlier RTL | `top-place-7` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS, skew 31.5 ps | `lane-route-2` |
 | Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | no top clock tree yet | none |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 136.7 x 204.1 um at 45.6%; top 475.7 x 237.9 um | `lane-route-2`, `seq-place-3`, `top-place-6` |
-| Channels | at most 12 um | 12 um in the top floorplan | `top-place-6` |
-| SLVT share | at most 32% | 0.0% at every level | `lane-route-2`, `seq-place-3`, `top-place-6` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 136.7 x 204.1 um at 45.6%; top 507.1 x 253.5 um at 57.0% | `lane-route-2`, `seq-place-3`, `top-place-7` |
+| Channels | at most 12 um | 12 um in the top floorplan | `top-place-7` |
+| SLVT share | at most 32% | 0.0% at every level | `lane-route-2`, `seq-place-3`, `top-place-7` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
 | Scan | 16 top chains within 15% | lane: two chains of 787, stitched; sequencer and top not stitched | `lane-route-1` |
@@ -89,8 +89,9 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - Gate-level runs of the lane pass 12 of 24. The reset runs fail from random
   starting values, in RTL too, on the sentinel's table entry, and the cause
   is not found yet.
-- The top is placed with the views of an earlier sequencer placement; it has
-  no clock tree, routing or GDS. The sequencer and the top have no scan
+- The top is placed (`top-place-7`) from the RTL and partition views of an
+  earlier commit, because the present top connects seven sequencer scan
+  chains that those views lack; it has no clock tree, routing or GDS. The sequencer and the top have no scan
   chains stitched.
 - Mutants, coverage, power and IR drop are not scored, since each needs a
   passing workload run.
