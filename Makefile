@@ -60,6 +60,8 @@ $(BUILD)/$(1)/views/ftc_$(1).lef: $(BUILD)/$(1)/results/asap7/ftc_$(1)/base/3_pl
 	  CORNERS=slow VIEWS_DIR=$(BUILD)/$(1)/views)
 	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	  CORNERS=fast VIEWS_DIR=$(BUILD)/$(1)/views)
+	$$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_typ \
+	  CORNERS=typ VIEWS_DIR=$(BUILD)/$(1)/views)
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call views_rule,$(partition))))
 
@@ -90,7 +92,7 @@ lane-final:
 
 # Views of the routed lane, from its extracted parasitics, one corner a session
 lane-final-views:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call orfs,lane,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEWS_SOURCE=6_final VIEWS_SPEF=$(LANE_RESULTS)/6_final.spef \
 	    VIEWS_DIR=$(BUILD)/lane/views) || exit 1; \

@@ -22,6 +22,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.9
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Typical corner, for the partition views that sign-off's top groups read
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FTC_SCRIPTS)/rc.tcl
 
 # The fakeregfile and fakeram7 macros have no layout

@@ -78,7 +78,15 @@ estimate_parasitics -placement
 report_clock_skew -setup
 
 # Repair setup and hold, and legalize the new cells
-repair_timing_helper
+# A level that still misses setup by far gets a bounded setup repair and then
+# a hold repair that may keep setup misses, because the full repair does not
+# end on such a netlist (seq-route-1: stopped after 80 minutes).
+if { [info exists ::env(FTC_CTS_SETUP_ITERATIONS)] } {
+  repair_timing_helper -setup -max_iterations $::env(FTC_CTS_SETUP_ITERATIONS)
+  repair_timing_helper -hold -allow_setup_violations
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

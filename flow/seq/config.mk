@@ -40,3 +40,4 @@ export FTC_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FTC_SCRIPTS)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FTC_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export FTC_CTS_SETUP_ITERATIONS ?= 2000

@@ -26,7 +26,7 @@ seq-final:
 
 # Write the views from the extracted wires, one corner a session
 seq-final-views:
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEWS_SOURCE=6_final VIEWS_SPEF=$(SEQ_RESULTS)/6_final.spef \
 	    VIEWS_DIR=$(BUILD)/seq/views) || exit 1; \
