@@ -251,8 +251,9 @@ All figures come from one run of ``make -C model all mutant readings``,
 except ``messages`` and ``messages_last_reply_object``, which were run again
 after the pin rule changed, on a machine loaded with other jobs, so their
 times are longer. The pipeline model does not contain the pins and is
-unchanged. Run again on the same loaded machine, it hit the 300 s limit, so
-its figures below are from the earlier run.
+unchanged. On one thread of the same loaded machine it hit the 300 s limit,
+so ``make model`` now checks it on two threads, and its figures below are
+from that run (``make -C model pipeline``).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +277,7 @@ its figures below are from the earlier run.
      - pass
      - 933,155
      - 5,962,202
-     - 219
+     - 176
    * - ``messages_waiting_hold``
      - deadlock (case 1)
      - 908

@@ -48,6 +48,9 @@ all: messages pipeline
 messages:
 	$(call check,messages,messages,,)
 
+# The pipeline model gets two threads, because on one it passes the 300 s
+# limit when the machine runs other jobs
+pipeline: RUMURFLAGS := --threads 2 --quiet
 pipeline:
 	$(call check,pipeline,pipeline,,)
 
