@@ -279,13 +279,17 @@ each stage is kept current as follows:
        copy of its probe entries and coverage word that takes the newest
        commit record in each held cycle. The lookup is made live, and the
        slot states, read from the flops in B, take every write.
-       A commit's slot states reach the flops one edge after the commit, so
-       the read in B takes them from that pending write, and a resolution
-       write in the commit cycle cancels the pending write of its slot.
+       The slot states of a commit and of a resolution reach the flops one
+       edge late, so the read in B takes them from those pending writes,
+       and a resolution write in the commit cycle cancels the commit's
+       pending write of its slot.
    * - B
-     - Its words were read before the hold, and the commit records that
-       would cover them age by one each held cycle. When a record of B's
-       object leaves the window, B is dropped and read again.
+     - Its words were read before the hold. The RAMs read for the next
+       request whether or not C2 holds, so B copies its words from the
+       capture registers in its second held cycle and passes the copy to
+       C1. The commit records that would cover them age by one each held
+       cycle. When a record of B's object leaves the window, B is dropped
+       and read again.
 
 The coverage records shift only when a check commits, so they hold the
 last three commits however long a check holds, and state RAM 0 is written
@@ -318,13 +322,16 @@ The issue queue holds eight entries of three kinds.
      - the truncated flag is set, the slot is freed
 
 The oldest entry that may leave goes into the issue register. Entries keep
-their places until they issue, and an age matrix gives the order. New
-entries take the free places with the children first, so that their places
-do not depend on the commit, and the check's decisions after them. The ages
+their places until they issue, and an age matrix gives the order. The
+eight entries are kept in ten places, so at least two places are free
+before the entry that issues has left, and that place is filled at a later
+edge. New entries take the free places with the two children first,
+whether or not they are pushed, and the check's decisions after them, so
+that no place depends on the pick, the children or the commit. The ages
 still put the check's decisions, in slot order, ahead of the children. Each
-new entry is written into its place in every cycle, and the commit only
-sets the valid bits of the check's entries. A child of the object whose
-close is in C2 takes the close as it is written. A place that issues can be filled at the same edge. The
+new entry is written into its place in every cycle, and the commit and the
+children's pushes only set the valid bits. A child of the object whose
+close is in C2 takes the close as it is written. The
 resolution stage is offered two places while the queue, less the entry that
 issues, holds six or fewer. Only issue
 entries raise ``probe_valid`` and take a tag (0 to 15, counted by issue).

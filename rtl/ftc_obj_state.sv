@@ -37,12 +37,15 @@ module ftc_obj_state (
   input  logic [11:0]            mir_valid,
   input  logic [11:0][7:0]       mir_obj,
   input  logic [11:0][14:0]      mir_line,
+  input  logic [11:0][13:0]      mir_lower,
   input  logic [11:0][5:0]       mir_top,
   input  logic [11:0][5:0]       mir_bottom,
   input  logic                   alloc_now,
   input  logic [3:0]             alloc_slot,
+  input  logic [11:0]            alloc_pick,
   input  logic [7:0]             alloc_obj,
   input  logic [14:0]            alloc_line,
+  input  logic [13:0]            alloc_lower,
   input  logic                   child_admit,
   output logic [11:0]            child_cand,
 
@@ -63,10 +66,8 @@ module ftc_obj_state (
   output logic [3:0][63:0]       prb_wdata,
   output logic [63:0]            prb_wmask,
 
-  output logic [2:0]             rec_valid,
   output logic [2:0][7:0]        rec_obj,
-  output logic [2:0][1:0]        rec_write,
-  output logic [2:0][1:0][1:0]   rec_slot,
+  output logic [2:0][1:0][3:0]   rec_hot,
   output logic [2:0][1:0][31:0]  rec_entry,
 
   output logic                   u_ss_we,
@@ -153,6 +154,8 @@ module ftc_obj_state (
   logic [3:0]        s1_sel;
   logic [1:0][2:0]   s1_hit;
   logic [1:0][2:0][3:0] s1_slot;
+  logic [1:0][2:0][11:0] s1_pick;
+  logic [1:0][2:0][11:0] m_pick;
   logic [1:0][2:0]   m_hit;
   logic [1:0][2:0][3:0] m_slot;
   logic [1:0][11:0]  m_cand;
@@ -160,11 +163,12 @@ module ftc_obj_state (
   logic [1:0][20:0]  s1_end;
   logic [1:0]        past_own;
   logic [1:0]        past_close;
-  logic [3:0]        newer;
+  logic [4:0]        newer;
   logic              close_hit;
   logic [5:0]        beats;
   logic              better;
 
+  logic [2:0]  rec_valid;
   state_t [2:0] committed;
   state_t      current;
   state_t      updated;
@@ -178,6 +182,7 @@ module ftc_obj_state (
   logic [1:0]  write;
   logic [1:0][1:0] write_slot;
   logic [1:0][31:0] write_entry;
+  logic [1:0][3:0] write_hot;
   logic [23:0] report_word;
 
   // Mark probes of an object that has just closed
@@ -256,12 +261,16 @@ module ftc_obj_state (
       .mir_valid  (mir_valid),
       .mir_obj    (mir_obj),
       .mir_line   (mir_line),
+      .mir_lower  (mir_lower),
       .alloc_now  (alloc_now),
       .alloc_slot (alloc_slot),
+      .alloc_pick (alloc_pick),
       .alloc_obj  (alloc_obj),
       .alloc_line (alloc_line),
+      .alloc_lower(alloc_lower),
       .hit        (m_hit[c]),
       .slot       (m_slot[c]),
+      .pick       (m_pick[c]),
       .cand       (m_cand[c])
     );
   end
@@ -280,6 +289,7 @@ module ftc_obj_state (
     s1_sel <= child_sel;
     s1_hit <= m_hit;
     s1_slot <= m_slot;
+    s1_pick <= m_pick;
     if (!rst_n || bist_clear) begin
       child_cand <= '0;
     end else if (stage[13].valid && stage[13].has_rule) begin
@@ -294,11 +304,11 @@ module ftc_obj_state (
     ftc_seq_ready u_ready (
       .start      (s1_offset[c][4:0]),
       .hit        (s1_hit[c]),
-      .slot       (s1_slot[c]),
+      .pick       (s1_pick[c]),
       .mir_top    (mir_top),
       .mir_bottom (mir_bottom),
       .alloc_now  (alloc_now),
-      .alloc_slot (alloc_slot),
+      .alloc_pick (alloc_pick),
       .ready      (child_ready[c])
     );
   end
@@ -308,27 +318,28 @@ module ftc_obj_state (
 
   // Pick the newest source of the state word one edge early
   // Record r at the resolution is record r - 1 now, and record 0 is the
-  // resolution in progress. Bit 3 picks the RAM word.
+  // resolution in progress. Bits 3 and 4 pick the low and the high half of
+  // the RAM word.
   always_ff @(posedge clk) begin
     logic [2:0] same;
     same[0] = resolving.valid && stage[13].obj == resolving.obj;
     same[1] = rec_valid[0] && stage[13].obj == rec_obj[0];
     same[2] = rec_valid[1] && stage[13].obj == rec_obj[1];
     if (!rst_n || bist_clear) begin
-      newer <= 4'b1000;
+      newer <= 5'b01000;
     end else begin
       newer[0] <= same[0];
       newer[1] <= same[1] && !same[0];
       newer[2] <= same[2] && !same[0] && !same[1];
-      newer[3] <= !(|same);
+      newer[3] <= !(|same) && !stage[13].obj[0];
+      newer[4] <= !(|same) && stage[13].obj[0];
     end
   end
 
   always_comb begin
     current = {32{newer[0]}} & committed[0] | {32{newer[1]}} & committed[1]
               | {32{newer[2]}} & committed[2]
-              | {32{newer[3] && !resolving.obj[0]}} & st_rdata[31:0]
-              | {32{newer[3] && resolving.obj[0]}} & st_rdata[63:32];
+              | {32{newer[3]}} & st_rdata[31:0] | {32{newer[4]}} & st_rdata[63:32];
     if (resolving.first) begin
       current = '0;
       current.occupied = 4'b0001;
@@ -352,7 +363,7 @@ module ftc_obj_state (
     beats[5] = hit_key != '0;
     better = resolving.hit && (resolving.first ? beats[5]
              : newer[0] && beats[0] || newer[1] && beats[1] || newer[2] && beats[2]
-               || newer[3] && (resolving.obj[0] ? beats[4] : beats[3]));
+               || newer[3] && beats[3] || newer[4] && beats[4]);
   end
 
   // Test each child's window against both ends in parallel
@@ -491,15 +502,25 @@ module ftc_obj_state (
   assign u_fetch_beats = resolving.probe[4:0] > 5'd16 ? 2'd3 : 2'd2;
 
   // Commit records, newest first
+  // Each valid record names the slots it writes one-hot, so that the
+  // forwarding into the checks starts from flops.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      for (int k = 0; k < 4; k++) begin
+        write_hot[w][k] = resolving.valid && write[w] && write_slot[w] == 2'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       rec_valid <= '0;
+      rec_hot <= '0;
     end else begin
       rec_valid <= {rec_valid[1:0], resolving.valid};
+      rec_hot <= {rec_hot[1:0], write_hot};
     end
     rec_obj <= {rec_obj[1:0], resolving.obj};
-    rec_write <= {rec_write[1:0], write};
-    rec_slot <= {rec_slot[1:0], write_slot};
     rec_entry <= {rec_entry[1:0], write_entry};
     committed[2] <= committed[1];
     committed[1] <= committed[0];
@@ -519,7 +540,7 @@ module ftc_obj_state (
       prb_we[k] = 1'b0;
       prb_wdata[k] = '0;
       for (int w = 0; w < 2; w++) begin
-        if (rec_valid[0] && rec_write[0][w] && rec_slot[0][w] == 2'(k)) begin
+        if (rec_hot[0][w][k]) begin
           prb_we[k] = 1'b1;
           prb_wdata[k] = {rec_entry[0][w], rec_entry[0][w]};
         end

@@ -29,13 +29,16 @@ module ftc_probe_q (
   input  logic [11:0]            mir_valid,
   input  logic [11:0][7:0]       mir_obj,
   input  logic [11:0][14:0]      mir_line,
+  input  logic [11:0][13:0]      mir_lower,
   input  logic [11:0][5:0]       mir_top,
   input  logic [11:0][5:0]       mir_bottom,
   input  logic                   alloc_now,
   input  logic                   beat_present,
   input  logic [3:0]             alloc_slot,
+  input  logic [11:0]            alloc_pick,
   input  logic [7:0]             alloc_obj,
   input  logic [14:0]            alloc_line,
+  input  logic [13:0]            alloc_lower,
 
   output logic                   cov_re,
   output logic [6:0]             cov_raddr,
@@ -53,10 +56,8 @@ module ftc_probe_q (
   input  logic [6:0]             open_rule,
   input  logic [3:0]             open_sel,
 
-  input  logic [2:0]             rec_valid,
   input  logic [2:0][7:0]        rec_obj,
-  input  logic [2:0][1:0]        rec_write,
-  input  logic [2:0][1:0][1:0]   rec_slot,
+  input  logic [2:0][1:0][3:0]   rec_hot,
   input  logic [2:0][1:0][31:0]  rec_entry,
 
   input  logic                   u_ss_we,
@@ -168,19 +169,33 @@ module ftc_probe_q (
   logic [3:0][31:0]      c2_probe;
   logic [3:0][2:0]       c2_hit;
   logic [3:0][2:0][3:0]  c2_slot;
+  logic [3:0][2:0][11:0] c2_pick;
   logic [3:0][11:0]      c2_cand;
   logic [3:0]            c2_late;
   logic                  c2_unseen;
   logic [11:0]           taken;
   logic                  b_stale;
+  logic                  b_new;
+  logic                  b_kept;
+  logic [3:0][31:0]      b_probe_copy;
+  cover_t                b_cover_copy;
+  logic [3:0][31:0]      b_probe_read;
+  cover_t                b_cover_read;
   logic                  c1_from_copy;
+  logic                  c1_read_high;
+  logic                  c1_read_low;
+  logic                  cover_forwarded;
+  cover_t                cover_forward;
+  logic [3:0]            record_hit;
+  logic [3:0][31:0]      record_word;
   logic [3:0][31:0]      probe_copy;
   cover_t                cover_copy;
   logic [3:0][31:0]      c1_probe_read;
   logic                  cover_fresh;
   logic                  c1_same_c2;
   logic [2:0]            c1_same_written;
-  logic [2:0]            c1_same_record;
+  logic                  c1_same_record;
+  logic [2:1][1:0][3:0]  c1_record_pick;
   logic [11:0]           held;
   logic                  victim_unsure;
   logic [3:0]            adds_ref;
@@ -191,6 +206,7 @@ module ftc_probe_q (
   logic [3:0][31:0]      c1_probe;
   logic [3:0][2:0]       c1_hit;
   logic [3:0][2:0][3:0]  c1_slot;
+  logic [3:0][2:0][11:0] c1_pick;
   logic [3:0][11:0]      c1_cand;
   logic [3:0]            c1_live;
 
@@ -201,6 +217,10 @@ module ftc_probe_q (
   // Second check stage
   logic [255:0][7:0] slot_state;
   logic        state_due;
+  logic        ss_due;
+  logic [7:0]  ss_due_obj;
+  logic [3:0]  ss_due_mask;
+  logic [3:0][1:0] ss_due_value;
   logic [7:0]  state_due_obj;
   logic [3:0]  state_due_busy;
   logic        state_due_wait;
@@ -209,7 +229,8 @@ module ftc_probe_q (
   logic [7:0]  c1_state_read;
   logic [7:0]  state_source;
   logic [7:0]  state_next;
-  logic [7:0]  state_obj;
+  logic [3:0]  state_ss;
+  logic        state_commit;
   logic [3:0][1:0] c1_state;
   logic [3:0][1:0] c2_state_read;
   logic [3:0]  late;
@@ -234,35 +255,36 @@ module ftc_probe_q (
 
   // Issue queue
   localparam int QDEPTH = 8;
-  entry_t [QDEPTH-1:0] queue;
-  logic [QDEPTH-1:0] queue_valid;
+  localparam int QPLACES = 10;
+  entry_t [QPLACES-1:0] queue;
+  logic [QPLACES-1:0] queue_valid;
   logic [3:0]  queue_count;
   logic [3:0]  queue_short;
   logic [3:0]  decided_least;
-  logic [QDEPTH-1:0] eligible;
+  logic [QPLACES-1:0] eligible;
   logic        issue_now;
   logic [3:0]  issue_pick;
   entry_t      issued;
-  logic [QDEPTH-1:0][QDEPTH-1:0] older;
-  logic [QDEPTH-1:0] oldest;
+  logic [QPLACES-1:0][QPLACES-1:0] older;
+  logic [QPLACES-1:0] oldest;
   entry_t [5:0] new_entry;
   logic [5:0]  new_valid;
   logic [5:0][2:0] new_rank;
   logic [5:0][2:0] new_age;
-  logic [QDEPTH-1:0][3:0] slot_rank;
-  logic [QDEPTH-1:0] fill;
-  logic [QDEPTH-1:0] fill_any;
-  logic [QDEPTH-1:0] fill_check;
+  logic [QPLACES-1:0][3:0] slot_rank;
+  logic [QPLACES-1:0] fill;
+  logic [QPLACES-1:0] fill_any;
+  logic [QPLACES-1:0] fill_check;
   logic        child_closing;
-  logic [5:0][QDEPTH-1:0] rank_place;
-  logic [5:0][QDEPTH-1:0] new_place;
+  logic [5:0][QPLACES-1:0] rank_place;
+  logic [5:0][QPLACES-1:0] new_place;
   logic [5:0]  new_want;
   logic [11:0] ref_next;
-  logic [QDEPTH-1:0] close_match;
+  logic [QPLACES-1:0] close_match;
   logic        credit_ok;
-  logic [QDEPTH-1:0] open_place;
-  logic [QDEPTH-1:0][2:0] fill_rank;
-  entry_t [QDEPTH-1:0] fill_entry;
+  logic [QPLACES-1:0] open_place;
+  logic [QPLACES-1:0][2:0] fill_rank;
+  entry_t [QPLACES-1:0] fill_entry;
   logic [2:0]  credits;
   logic [2:0]  credits_next;
   logic        issued_close;
@@ -332,12 +354,14 @@ module ftc_probe_q (
   assign pin_recent = pin_queued | chk_pin_slot;
 
   // Stage A: read the probe and coverage words
-  // While C2 holds, A reads only into an empty B.
+  // While C2 holds, A reads only into an empty B. The RAMs read whenever a
+  // request waits, so that their enables do not wait for the hold. A read that
+  // B cannot take is repeated later, and a held B keeps its own words in a copy.
   assign a_valid = next_read != tail && (!hold || !b_valid);
   assign a_request = fifo[next_read[3:0]];
-  assign prb_re = a_valid;
+  assign prb_re = next_read != tail;
   assign prb_raddr = a_request.obj[7:1];
-  assign cov_re = a_valid;
+  assign cov_re = next_read != tail;
   assign cov_raddr = a_request.obj[7:1];
 
   always_ff @(posedge clk) begin
@@ -384,24 +408,62 @@ module ftc_probe_q (
     end
   end
 
+  // Keep the words of a held B
+  // B's words reach the capture registers one edge after B is loaded, and the
+  // next read may replace them an edge later, so a held B copies them in its
+  // second cycle and works from the copy after that.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      b_probe_read[k] = b_kept ? b_probe_copy[k]
+                        : b_request.obj[0] ? prb_rdata[k][63:32] : prb_rdata[k][31:0];
+    end
+    b_cover_read = b_kept ? b_cover_copy
+                   : b_request.obj[0] ? cover_t'(cov_rdata[54:32]) : cover_t'(cov_rdata[22:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      b_new <= 1'b0;
+      b_kept <= 1'b0;
+    end else if (!hold || !b_valid) begin
+      b_new <= 1'b1;
+      b_kept <= 1'b0;
+    end else begin
+      b_new <= 1'b0;
+      b_kept <= !b_new;
+    end
+    if (!b_kept) begin
+      b_probe_copy <= b_probe_read;
+      b_cover_copy <= b_cover_read;
+    end
+  end
+
   // Drop a held B whose object a resolution wrote meanwhile
   // B's words were read before the hold, and the commit records that would
   // cover them age by one for every held cycle. B is read again after the
   // hold instead.
-  assign b_stale = b_valid && rec_valid[1] && |rec_write[1] && rec_obj[1] == b_request.obj;
+  assign b_stale = b_valid && |rec_hot[1] && rec_obj[1] == b_request.obj;
 
   // Keep the words of a held C1
   // The RAM capture registers move on to B's words, so C1 works from a copy
-  // that takes the newest commit record in each held cycle.
+  // that takes the newest commit record in each held cycle. A B that was held
+  // itself passes its words to C1 through the same copy.
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       c1_from_copy <= 1'b0;
+      c1_read_high <= 1'b0;
+      c1_read_low <= 1'b0;
     end else begin
-      c1_from_copy <= hold && c1_valid;
+      c1_from_copy <= hold ? c1_valid : !b_new;
+      c1_read_high <= !hold && b_new && b_request.obj[0];
+      c1_read_low <= !hold && b_new && !b_request.obj[0];
     end
     if (hold) begin
       probe_copy <= c1_probe_read;
       cover_copy <= cover_read;
+    end else begin
+      probe_copy <= b_probe_read;
+      cover_copy <= b_cover_read;
     end
   end
 
@@ -417,30 +479,40 @@ module ftc_probe_q (
           c1_same_written[w] <= b_request.obj == cover_written_obj[w];
         end
       end
-      for (int r = 0; r < 3; r++) begin
-        c1_same_record[r] <= b_request.obj == (r == 0 ? u_ss_obj : rec_obj[r - 1]);
+      c1_same_record <= b_request.obj == u_ss_obj;
+      for (int r = 1; r < 3; r++) begin
+        c1_record_pick[r] <= b_request.obj == rec_obj[r - 1] ? rec_hot[r - 1] : '0;
       end
     end else begin
-      for (int r = 0; r < 3; r++) begin
-        c1_same_record[r] <= c1_request.obj == (r == 0 ? u_ss_obj : rec_obj[r - 1]);
+      c1_same_record <= c1_request.obj == u_ss_obj;
+      for (int r = 1; r < 3; r++) begin
+        c1_record_pick[r] <= c1_request.obj == rec_obj[r - 1] ? rec_hot[r - 1] : '0;
       end
+    end
+    if (!rst_n || bist_clear) begin
+      c1_record_pick <= '0;
     end
   end
 
   // Stage C1: forward coverage and probe writes, then look up the lines
-  assign cover_read = c1_from_copy ? cover_copy
-                      : c1_request.obj[0] ? cover_t'(cov_rdata[54:32]) : cover_t'(cov_rdata[22:0]);
+  // The word read comes last, since the choice among the forwarded words
+  // depends on registers alone.
+  assign cover_read = {$bits(cover_t){c1_from_copy}} & cover_copy
+                      | {$bits(cover_t){c1_read_high}} & cover_t'(cov_rdata[54:32])
+                      | {$bits(cover_t){c1_read_low}} & cover_t'(cov_rdata[22:0]);
 
   always_comb begin
-    cover_old = cover_read;
-    for (int w = 2; w >= 0; w--) begin
-      if (cover_written_valid[w] && c1_same_written[w]) begin
-        cover_old = cover_written[w];
+    cover_forwarded = c2_valid && c1_same_c2;
+    cover_forward = c2_cover;
+    if (!cover_forwarded) begin
+      for (int w = 2; w >= 0; w--) begin
+        if (cover_written_valid[w] && c1_same_written[w]) begin
+          cover_forwarded = 1'b1;
+          cover_forward = cover_written[w];
+        end
       end
     end
-    if (c2_valid && c1_same_c2) begin
-      cover_old = c2_cover;
-    end
+    cover_old = cover_forwarded ? cover_forward : cover_read;
     cover_new = cover_old;
     if (c1_request.open && !c1_request.sweep) begin
       cover_new.uncovered = 1'b1;
@@ -458,15 +530,19 @@ module ftc_probe_q (
   // rebuilt here from the open-rule register.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      c1_probe_read[k] = c1_from_copy ? probe_copy[k]
-                         : c1_request.obj[0] ? prb_rdata[k][63:32] : prb_rdata[k][31:0];
+      record_hit[k] = 1'b0;
+      record_word[k] = '0;
       for (int r = 2; r >= 0; r--) begin
         for (int w = 0; w < 2; w++) begin
-          if (rec_valid[r] && rec_write[r][w] && c1_same_record[r] && rec_slot[r][w] == 2'(k)) begin
-            c1_probe_read[k] = rec_entry[r][w];
+          if (r == 0 ? rec_hot[0][w][k] && c1_same_record : c1_record_pick[r][w][k]) begin
+            record_hit[k] = 1'b1;
+            record_word[k] = rec_entry[r][w];
           end
         end
       end
+      c1_probe_read[k] = record_hit[k] ? record_word[k]
+                         : {32{c1_from_copy}} & probe_copy[k] | {32{c1_read_high}} & prb_rdata[k][63:32]
+                           | {32{c1_read_low}} & prb_rdata[k][31:0];
     end
     c1_probe = c1_probe_read;
     if (cover_new.uncovered) begin
@@ -481,12 +557,16 @@ module ftc_probe_q (
       .mir_valid  (mir_valid),
       .mir_obj    (mir_obj),
       .mir_line   (mir_line),
+      .mir_lower  (mir_lower),
       .alloc_now  (alloc_now),
       .alloc_slot (alloc_slot),
+      .alloc_pick (alloc_pick),
       .alloc_obj  (alloc_obj),
       .alloc_line (alloc_line),
+      .alloc_lower(alloc_lower),
       .hit        (c1_hit[k]),
       .slot       (c1_slot[k]),
+      .pick       (c1_pick[k]),
       .cand       (c1_cand[k])
     );
   end
@@ -506,13 +586,25 @@ module ftc_probe_q (
         state_stored[1:0] = SS_WAIT;
       end
     end
+    if (ss_due && ss_due_obj == b_request.obj) begin
+      for (int k = 0; k < 4; k++) begin
+        if (ss_due_mask[k]) begin
+          state_stored[2*k +: 2] = ss_due_value[k];
+        end
+      end
+    end
+    // Compare the objects ahead of the hold, which only picks the result
+    // A commit means no hold, so it only ever meets B's object.
     state_source = hold ? c1_state_read : state_stored;
-    state_obj = hold ? c1_request.obj : b_request.obj;
+    for (int k = 0; k < 4; k++) begin
+      state_ss[k] = u_ss_we && u_ss_mask[k] && (hold ? u_ss_obj == c1_request.obj : u_ss_obj == b_request.obj);
+    end
+    state_commit = commit && c2_request.obj == b_request.obj;
     for (int k = 0; k < 4; k++) begin
       state_next[2*k +: 2] = state_source[2*k +: 2];
-      if (u_ss_we && u_ss_obj == state_obj && u_ss_mask[k]) begin
+      if (state_ss[k]) begin
         state_next[2*k +: 2] = u_ss_value[k];
-      end else if (commit && c2_request.obj == state_obj) begin
+      end else if (state_commit) begin
         if (decided[k]) begin
           state_next[2*k +: 2] = SS_BUSY;
         end else if (k == 0 && open_waits) begin
@@ -581,6 +673,7 @@ module ftc_probe_q (
       c2_probe <= c1_probe;
       c2_hit <= c1_hit;
       c2_slot <= c1_slot;
+      c2_pick <= c1_pick;
       c2_late <= '0;
       c2_unseen <= 1'b0;
       for (int k = 0; k < 4; k++) begin
@@ -621,7 +714,7 @@ module ftc_probe_q (
       late[k] = c2_late[k];
       late_probe[k] = c2_probe[k];
       for (int w = 0; w < 2; w++) begin
-        if (rec_valid[0] && rec_write[0][w] && rec_obj[0] == c2_request.obj && rec_slot[0][w] == 2'(k)) begin
+        if (rec_hot[0][w][k] && rec_obj[0] == c2_request.obj) begin
           late[k] = 1'b1;
           late_probe[k] = rec_entry[0][w];
         end
@@ -639,11 +732,11 @@ module ftc_probe_q (
     ftc_seq_ready u_ready (
       .start      (c2_probe[k][4:0]),
       .hit        (c2_hit[k]),
-      .slot       (c2_slot[k]),
+      .pick       (c2_pick[k]),
       .mir_top    (mir_top),
       .mir_bottom (mir_bottom),
       .alloc_now  (1'b0),
-      .alloc_slot (alloc_slot),
+      .alloc_pick (alloc_pick),
       .ready      (ready_bytes)
     );
 
@@ -761,16 +854,21 @@ module ftc_probe_q (
   assign cov_wmask = cover_written_obj[0][0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
 
   // Update the slot states
-  // A commit's states are written one edge late, which keeps the hold off
-  // the 2,048 flops. The read in B takes the late write over the flops, and a
-  // resolution write in the commit cycle masks it, since that write is the
-  // newer one.
+  // A commit's states and a resolution's states are both written one edge
+  // late, which keeps the hold and the children's pushes off the 2,048 flops.
+  // The read in B takes the late writes over the flops, and a resolution write
+  // in the commit cycle masks the commit's write, since it is the newer one.
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
       state_due <= 1'b0;
+      ss_due <= 1'b0;
     end else begin
       state_due <= commit;
+      ss_due <= u_ss_we;
     end
+    ss_due_obj <= u_ss_obj;
+    ss_due_mask <= u_ss_mask;
+    ss_due_value <= u_ss_value;
     state_due_obj <= c2_request.obj;
     for (int k = 0; k < 4; k++) begin
       state_due_busy[k] <= decided[k] && !(u_ss_we && u_ss_obj == c2_request.obj && u_ss_mask[k]);
@@ -784,8 +882,8 @@ module ftc_probe_q (
     end else begin
       for (int o = 0; o < 256; o++) begin
         for (int k = 0; k < 4; k++) begin
-          if (u_ss_we && u_ss_obj == 8'(o) && u_ss_mask[k]) begin
-            slot_state[o][2*k +: 2] <= u_ss_value[k];
+          if (ss_due && ss_due_obj == 8'(o) && ss_due_mask[k]) begin
+            slot_state[o][2*k +: 2] <= ss_due_value[k];
           end else if (state_due && state_due_obj == 8'(o)) begin
             if (state_due_busy[k]) begin
               slot_state[o][2*k +: 2] <= SS_BUSY;
@@ -830,7 +928,7 @@ module ftc_probe_q (
   // Pick the oldest entry that may leave
   always_comb begin
     queue_count = '0;
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       queue_count = queue_count + 4'(queue_valid[i]);
       case (queue[i].kind)
         QK_PROBE: eligible[i] = queue_valid[i] && !cfg_hold && tables_valid;
@@ -843,9 +941,9 @@ module ftc_probe_q (
     issue_pick = '0;
     issued = '0;
     issued_close = 1'b0;
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       oldest[i] = eligible[i];
-      for (int j = 0; j < QDEPTH; j++) begin
+      for (int j = 0; j < QPLACES; j++) begin
         if (j != i && eligible[j] && older[j][i]) begin
           oldest[i] = 1'b0;
         end
@@ -853,17 +951,17 @@ module ftc_probe_q (
     end
 
     // The ages are a strict order, so the oldest entry is one-hot
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       issue_pick = issue_pick | {4{oldest[i]}} & 4'(i);
       issued = issued | {$bits(entry_t){oldest[i]}} & queue[i];
       issued_close = issued_close || oldest[i] && close_match[i];
     end
-    open_place = ~queue_valid | (issue_now ? oldest : '0);
+    open_place = ~queue_valid;
   end
 
   // Compare each entry with the close in C2 ahead of the pick
   always_comb begin
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       close_match[i] = bc_valid && bc_obj == queue[i].obj;
     end
   end
@@ -872,8 +970,11 @@ module ftc_probe_q (
   assign u_room = queue_count <= 4'(QDEPTH - 2) + 4'(issue_now) ? 2'd2 : 2'(4'(QDEPTH) + 4'(issue_now) - queue_count);
 
   // Number the new entries
-  // The children take the first open places, so that their places do not
-  // depend on the commit. Their ages still put them behind the check's
+  // The queue has two places more than entries, so at least two places are
+  // open even before the entry that issues has left. The children always take
+  // the first two open places, pushed or not, and the check's decisions the
+  // ones after them, so that no place depends on the pick, the children or
+  // the commit. Their ages still put the children behind the check's
   // decisions, which are numbered in slot order.
   // A child of the object that closes in C2 takes the close here. The
   // check's own entries carry the same end and closed bit already.
@@ -905,34 +1006,33 @@ module ftc_probe_q (
     for (int n = 0; n < 6; n++) begin
       new_valid[n] = new_want[n] && (n >= 4 || commit);
     end
-    new_rank[4] = '0;
-    new_rank[5] = 3'(u_push[0]);
+    new_rank[4] = 3'd0;
+    new_rank[5] = 3'd1;
     new_age[4] = 3'd4;
     new_age[5] = 3'd5;
     for (int k = 0; k < 4; k++) begin
-      new_rank[k] = 3'(u_push[0]) + 3'(u_push[1]);
-      new_age[k] = '0;
+      new_rank[k] = 3'd2;
+      new_age[k] = 3'(k);
       for (int m = 0; m < k; m++) begin
         new_rank[k] = new_rank[k] + 3'(new_want[m]);
-        new_age[k] = new_age[k] + 3'(new_want[m]);
       end
     end
   end
 
-  // Give the n-th new entry the n-th open place
-  // The place of each rank is found from the registers ahead, so the late
-  // decisions only pick among them. Every entry is written into its place,
-  // and the commit, the latest signal here, only validates the check's
-  // entries.
+  // Give each new entry the open place of its rank
+  // The place of each rank is found from the valid bits, so the decisions
+  // only pick among them. Every entry is written into its place, and the
+  // commit and the children's pushes, the latest signals here, only set the
+  // valid bits.
   always_comb begin
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       slot_rank[i] = '0;
       for (int j = 0; j < i; j++) begin
         slot_rank[i] = slot_rank[i] + 4'(open_place[j]);
       end
     end
     for (int r = 0; r < 6; r++) begin
-      for (int i = 0; i < QDEPTH; i++) begin
+      for (int i = 0; i < QPLACES; i++) begin
         rank_place[r][i] = open_place[i] && slot_rank[i] == 4'(r);
       end
     end
@@ -943,11 +1043,11 @@ module ftc_probe_q (
           new_place[n] = rank_place[r];
         end
       end
-      if (!new_want[n]) begin
+      if (n < 4 && !new_want[n]) begin
         new_place[n] = '0;
       end
     end
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       fill_any[i] = 1'b0;
       fill_check[i] = 1'b0;
       fill_rank[i] = '0;
@@ -960,7 +1060,7 @@ module ftc_probe_q (
         fill_rank[i] = fill_rank[i] | {3{new_place[n][i]}} & new_age[n];
         fill_entry[i] = fill_entry[i] | {$bits(entry_t){new_place[n][i]}} & new_entry[n];
       end
-      fill[i] = fill_any[i] && (commit || !fill_check[i]);
+      fill[i] = fill_check[i] && commit || new_place[4][i] && u_push[0] || new_place[5][i] && u_push[1];
     end
   end
 
@@ -969,7 +1069,7 @@ module ftc_probe_q (
     if (!rst_n || bist_clear) begin
       queue_valid <= '0;
     end else begin
-      for (int i = 0; i < QDEPTH; i++) begin
+      for (int i = 0; i < QPLACES; i++) begin
         if (fill[i]) begin
           queue_valid[i] <= 1'b1;
         end else if (issue_now && issue_pick == 4'(i)) begin
@@ -977,14 +1077,14 @@ module ftc_probe_q (
         end
       end
     end
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       if (fill_any[i]) begin
         queue[i] <= fill_entry[i];
       end else if (bc_valid && queue[i].obj == bc_obj) begin
         queue[i].closed <= 1'b1;
         queue[i].obj_end <= bc_end;
       end
-      for (int j = 0; j < QDEPTH; j++) begin
+      for (int j = 0; j < QPLACES; j++) begin
         if (fill[i] && fill[j]) begin
           older[i][j] <= fill_rank[i] < fill_rank[j];
         end else if (fill[i]) begin
@@ -1013,7 +1113,7 @@ module ftc_probe_q (
 
   always_comb begin
     ref_next = '0;
-    for (int i = 0; i < QDEPTH; i++) begin
+    for (int i = 0; i < QPLACES; i++) begin
       if (queue_valid[i] && !(issue_now && oldest[i])) begin
         ref_next = ref_next | window_slots(queue[i].kind, queue[i].probe[4:0], queue[i].hslot);
       end
@@ -1116,10 +1216,17 @@ module ftc_probe_q (
 
   // An issued window still finds its lines in the slots it names
   logic [2:0][3:0] issued_slot;
+  logic [2:0][11:0] issued_pick;
   logic [2:0]      issued_tag_ok;
   logic            issued_bytes_ok;
 
   assign issued_slot = {probe_slot2, probe_slot1, probe_slot0};
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      issued_pick[j] = 12'(1) << issued_slot[j];
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
@@ -1132,11 +1239,11 @@ module ftc_probe_q (
   ftc_seq_ready u_issue_check (
     .start      (iss_probe[4:0]),
     .hit        (3'b111),
-    .slot       (issued_slot),
+    .pick       (issued_pick),
     .mir_top    (mir_top),
     .mir_bottom (mir_bottom),
     .alloc_now  (1'b0),
-    .alloc_slot (4'd0),
+    .alloc_pick (12'd0),
     .ready      (issued_bytes_ok)
   );
 
@@ -1150,5 +1257,19 @@ module ftc_probe_q (
   end
 
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) !probe_valid || &issued_tag_ok && issued_bytes_ok);
+
+  // Every new entry finds an open place
+  logic places_found;
+
+  always_comb begin
+    places_found = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      if (new_valid[n] && !(|new_place[n])) begin
+        places_found = 1'b0;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) places_found);
 
 endmodule

@@ -82,6 +82,8 @@ module ftc_seq (
 
   // Memory BIST
   logic              bist_sel;
+  logic              bist_start_seen;
+  logic              issue_block;
   logic              bist_ce;
   logic              bist_we;
   logic [6:0]        bist_addr;
@@ -92,13 +94,16 @@ module ftc_seq (
   logic [11:0]       mir_valid;
   logic [11:0][7:0]  mir_obj;
   logic [11:0][14:0] mir_line;
+  logic [11:0][13:0] mir_lower;
   logic [11:0][5:0]  mir_top;
   logic [11:0][5:0]  mir_bottom;
   logic              alloc_now;
   logic              beat_present;
   logic [3:0]        alloc_slot;
+  logic [11:0]       alloc_pick;
   logic [7:0]        alloc_obj;
   logic [14:0]       alloc_line;
+  logic [13:0]       alloc_lower;
   logic [11:0]       ref_mask;
   logic [11:0]       pin_recent;
   logic [11:0]       pin_fetch;
@@ -153,10 +158,8 @@ module ftc_seq (
   logic [63:0]       rule_wdata;
 
   // Resolution
-  logic [2:0]             rec_valid;
   logic [2:0][7:0]        rec_obj;
-  logic [2:0][1:0]        rec_write;
-  logic [2:0][1:0][1:0]   rec_slot;
+  logic [2:0][1:0][3:0]   rec_hot;
   logic [2:0][1:0][31:0]  rec_entry;
   logic                   u_ss_we;
   logic [7:0]             u_ss_obj;
@@ -248,6 +251,20 @@ module ftc_seq (
 
   // Clear object, slot and queue state when a BIST run ends
   assign bist_clear = bist_done && !bist_done_q;
+
+  // Block issue with a lightly loaded copy of the BIST select
+  // The copy rises with the start request, which raises the select at the
+  // same edge, and falls one cycle after the select, in the cycle that clears
+  // the queue anyway. The select itself drives every RAM port.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      bist_start_seen <= 1'b0;
+      issue_block <= 1'b0;
+    end else begin
+      bist_start_seen <= bist_start_q;
+      issue_block <= bist_sel || bist_start_q && !bist_start_seen;
+    end
+  end
 
   ftc_mbist #(
     .N  (7),
@@ -399,13 +416,16 @@ module ftc_seq (
     .mir_valid      (mir_valid),
     .mir_obj        (mir_obj),
     .mir_line       (mir_line),
+    .mir_lower      (mir_lower),
     .mir_top        (mir_top),
     .mir_bottom     (mir_bottom),
     .alloc_now      (alloc_now),
     .beat_present   (beat_present),
     .alloc_slot     (alloc_slot),
+    .alloc_pick     (alloc_pick),
     .alloc_obj      (alloc_obj),
     .alloc_line     (alloc_line),
+    .alloc_lower    (alloc_lower),
     .ref_mask       (ref_mask),
     .pin_recent     (pin_recent),
     .pin_fetch      (pin_fetch),
@@ -437,7 +457,7 @@ module ftc_seq (
     .clk            (clk),
     .rst_n          (rst_q),
     .bist_clear     (bist_clear),
-    .bist_busy      (bist_sel),
+    .bist_busy      (issue_block),
     .cfg_hold       (cfg_hold_q),
     .tables_valid   (tables_valid_q),
     .fetch_credit   (fetch_credit_q),
@@ -461,13 +481,16 @@ module ftc_seq (
     .mir_valid      (mir_valid),
     .mir_obj        (mir_obj),
     .mir_line       (mir_line),
+    .mir_lower      (mir_lower),
     .mir_top        (mir_top),
     .mir_bottom     (mir_bottom),
     .alloc_now      (alloc_now),
     .beat_present   (beat_present),
     .alloc_slot     (alloc_slot),
+    .alloc_pick     (alloc_pick),
     .alloc_obj      (alloc_obj),
     .alloc_line     (alloc_line),
+    .alloc_lower    (alloc_lower),
     .cov_re         (cov_re),
     .cov_raddr      (cov_raddr),
     .cov_we         (cov_we),
@@ -480,10 +503,8 @@ module ftc_seq (
     .prb_rdata      (ram_rdata[4:1]),
     .open_rule      (open_rule),
     .open_sel       (open_sel),
-    .rec_valid      (rec_valid),
     .rec_obj        (rec_obj),
-    .rec_write      (rec_write),
-    .rec_slot       (rec_slot),
+    .rec_hot        (rec_hot),
     .rec_entry      (rec_entry),
     .u_ss_we        (u_ss_we),
     .u_ss_obj       (u_ss_obj),
@@ -591,12 +612,15 @@ module ftc_seq (
     .mir_valid       (mir_valid),
     .mir_obj         (mir_obj),
     .mir_line        (mir_line),
+    .mir_lower       (mir_lower),
     .mir_top         (mir_top),
     .mir_bottom      (mir_bottom),
     .alloc_now       (alloc_now),
     .alloc_slot      (alloc_slot),
+    .alloc_pick      (alloc_pick),
     .alloc_obj       (alloc_obj),
     .alloc_line      (alloc_line),
+    .alloc_lower     (alloc_lower),
     .child_admit     (child_admit),
     .child_cand      (child_cand),
     .bc_valid        (bc_valid),
@@ -614,10 +638,8 @@ module ftc_seq (
     .prb_waddr       (prb_waddr),
     .prb_wdata       (prb_wdata),
     .prb_wmask       (prb_wmask),
-    .rec_valid       (rec_valid),
     .rec_obj         (rec_obj),
-    .rec_write       (rec_write),
-    .rec_slot        (rec_slot),
+    .rec_hot         (rec_hot),
     .rec_entry       (rec_entry),
     .u_ss_we         (u_ss_we),
     .u_ss_obj        (u_ss_obj),

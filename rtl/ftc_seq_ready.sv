@@ -2,11 +2,11 @@
 module ftc_seq_ready (
   input  logic [4:0]       start,
   input  logic [2:0]       hit,
-  input  logic [2:0][3:0]  slot,
+  input  logic [2:0][11:0] pick,
   input  logic [11:0][5:0] mir_top,
   input  logic [11:0][5:0] mir_bottom,
   input  logic             alloc_now,
-  input  logic [3:0]       alloc_slot,
+  input  logic [11:0]      alloc_pick,
   output logic             ready
 );
 
@@ -25,14 +25,23 @@ module ftc_seq_ready (
   // Drop a line whose slot is rewritten at the coming edge
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      kept[j] = hit[j] && !(alloc_now && alloc_slot == slot[j]);
+      kept[j] = hit[j] && !(alloc_now && |(alloc_pick & pick[j]));
     end
   end
 
-  assign top0 = mir_top[slot[0]];
-  assign top1 = mir_top[slot[1]];
-  assign bottom1 = mir_bottom[slot[1]];
-  assign bottom2 = mir_bottom[slot[2]];
+  // Select the runs with the one-hot slots, which skips a decoder
+  always_comb begin
+    top0 = '0;
+    top1 = '0;
+    bottom1 = '0;
+    bottom2 = '0;
+    for (int s = 0; s < 12; s++) begin
+      top0 = top0 | {6{pick[0][s]}} & mir_top[s];
+      top1 = top1 | {6{pick[1][s]}} & mir_top[s];
+      bottom1 = bottom1 | {6{pick[1][s]}} & mir_bottom[s];
+      bottom2 = bottom2 | {6{pick[2][s]}} & mir_bottom[s];
+    end
+  end
 
   // Check the bytes each line must hold
   assign ok0 = kept[0] && {1'b0, top0} >= 7'd32 - {2'b0, start};

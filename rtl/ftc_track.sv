@@ -22,13 +22,16 @@ module ftc_track (
   output logic [11:0]       mir_valid,
   output logic [11:0][7:0]  mir_obj,
   output logic [11:0][14:0] mir_line,
+  output logic [11:0][13:0] mir_lower,
   output logic [11:0][5:0]  mir_top,
   output logic [11:0][5:0]  mir_bottom,
   output logic              alloc_now,
   output logic              beat_present,
   output logic [3:0]        alloc_slot,
+  output logic [11:0]       alloc_pick,
   output logic [7:0]        alloc_obj,
   output logic [14:0]       alloc_line,
+  output logic [13:0]       alloc_lower,
 
   input  logic [11:0]       ref_mask,
   input  logic [11:0]       pin_recent,
@@ -205,8 +208,21 @@ module ftc_track (
   assign alloc_now = accept && !merge;
   assign beat_present = beat_valid_q;
   assign alloc_slot = victim;
+  assign alloc_pick = victim_pick;
   assign alloc_obj = beat_obj_q;
   assign alloc_line = beat_line_q;
+
+  // Give each line's block of four less one to the lookups
+  // A window's second block is then compared with the slot's block less one,
+  // which keeps an incrementer out of the offset path. Block 0 gives all ones,
+  // which no offset matches.
+  assign alloc_lower = {1'b0, beat_line_q[14:2]} - 14'd1;
+
+  always_comb begin
+    for (int s = 0; s < 12; s++) begin
+      mir_lower[s] = {1'b0, mir_line[s][14:2]} - 14'd1;
+    end
+  end
   assign write_slot = merge ? merge_slot : victim;
   assign write_pick = {12{accept}} & (merge ? merge_hit : victim_pick);
 
@@ -244,6 +260,30 @@ module ftc_track (
       quads[i] = 3'(pairs[2*i]) + 3'(pairs[2*i+1]);
     end
     return 4'(quads[0]) + 4'(quads[1]) + 4'(quads[2]);
+  endfunction
+
+  // Test for four or more slots without a full count
+  // Each group of four slots gives its count as a thermometer code, and every
+  // split of four over the three groups is tested at once, which is much
+  // shallower than an adder tree and a compare.
+  function automatic logic four_or_more(input logic [11:0] slots);
+    logic [2:0][4:0] level;
+    logic [3:0] group;
+    four_or_more = 1'b0;
+    for (int g = 0; g < 3; g++) begin
+      group = slots[4*g +: 4];
+      level[g][0] = 1'b1;
+      level[g][1] = |group;
+      level[g][2] = group[0] && (group[1] || group[2] || group[3]) || group[1] && (group[2] || group[3])
+                    || group[2] && group[3];
+      level[g][3] = group[0] && group[1] && (group[2] || group[3]) || group[2] && group[3] && (group[0] || group[1]);
+      level[g][4] = &group;
+    end
+    for (int i = 0; i <= 4; i++) begin
+      for (int j = 0; j <= 4 - i; j++) begin
+        four_or_more = four_or_more || level[0][i] && level[1][j] && level[2][4 - i - j];
+      end
+    end
   endfunction
 
   // Build the byte mask of the beat
@@ -391,8 +431,8 @@ module ftc_track (
 
   // Admit work that adds no new reference, or the reserve could hold a probe
   // whose lines are all held already until nothing moves
-  assign child_admit = !child_growth || count_slots(allowed & ~child_cand) >= 4'd4;
-  assign check_admit = !check_growth || count_slots(preferred) >= 4'd4;
+  assign child_admit = !child_growth || four_or_more(allowed & ~child_cand);
+  assign check_admit = !check_growth || four_or_more(preferred);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
