@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it, and fixed. Rows R1 to R12 are their findings.
-Rows S1 to S6 come from a second reading of the fixed plan, and rows F1 to
+Rows S1 to S6 come from a second reading of the fixed plan, rows S7 to S9
+from runs of the testbench, and rows F1 to
 F3 were found while the specification was written. Every fix is part of the
 specification. A test marked planned has not been run yet. Results are from the top
 bench under the signoff bench check, on the RTL of the landing commit.
@@ -219,11 +220,27 @@ bench under the signoff bench check, on the RTL of the landing commit.
        in the same cycle, ``beat_stall`` rises at three unread check requests,
        and a child that cannot be placed asks for a check of its own object
        instead of a sweep. The beat rate rose from 76.1% to 84.1% and the
-       probe rate from 76.5% to 84.6%. Still open: fetch and truncation
-       entries must be resolved beside the window pipeline, and the issue
-       queue runs empty while the checks behind a hold refill.
-     - run, fails (a listed miss): bench test ``workload`` (run record
-       ``workload-1``)
+       probe rate from 76.5% to 84.6%. The issue queue is still empty in
+       994 cycles of the run, because windows become ready in bursts, and
+       fetch entries take 216 more. A queue model needs about 96 banked
+       ready windows for 99%, against about eight that twelve history lines
+       allow, and a prototype with fetch entries beside the window pipeline
+       gained 1.5 points on average over 30 seeds. The rates stay open until
+       the plan gives the window path more than one window a cycle or a
+       deeper history.
+     - run, fails (a listed miss): bench test ``workload`` (run records
+       ``workload-1`` and ``workload-2``)
+   * - S9
+     - high
+     - Queued re-sent beats pin seven slots, and a check in C2 that would
+       add references is refused admission for ever, because those pins
+       clear only when the checks behind it commit. The workload deadlocks
+       on seeds 13, 28, 33, 45 and 54 of 60.
+     - A check that has been refused for seven cycles commits with its
+       ready probes left waiting and asks for a single-object check of its
+       object, which comes after the re-sent beats.
+     - run, passes: workload seeds 13, 28, 33, 45 and 54 run by hand (run
+       record ``workload-2``); not among the bench's twelve runs
    * - F1
      - medium
      - The sequencer's RTL holds about 9,000 flops once its register arrays

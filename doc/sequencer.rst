@@ -191,6 +191,12 @@ that is not excluded already, and a child that adds no new reference is
 admitted too, because refusing them could leave a probe whose lines are all
 held already waiting until nothing moves.
 
+The slots that keep a check out can be pinned by re-sent beats queued behind
+it, and those pins clear only when their own checks commit. A check that has
+been refused admission for seven cycles therefore commits with its ready
+probes left waiting, and asks for a single-object check of its object, which
+comes after those beats.
+
 Readiness check
 ~~~~~~~~~~~~~~~
 
@@ -586,7 +592,8 @@ Sweep
 
 When a resolution cannot place a ready or fetch child of a closed object,
 one check request for that object is put into the check queue, with
-``beat_stall`` held at 1 until it is pushed. A second object that needs this
+``beat_stall`` held at 1 until it is pushed. A check that gave up its
+admission asks for one in the same way. A second object that needs this
 before the first request is pushed starts a sweep instead.
 
 A sweep puts a check request for each of the 256 IDs into the check queue,

@@ -298,6 +298,13 @@ module ftc_probe_q (
   logic        push_single;
   logic        rescan_one;
   logic        rescan_all;
+  logic        rescan_any;
+  logic [7:0]  rescan_obj;
+  logic [2:0]  admit_wait;
+  logic        give_up;
+  logic [3:0]  refused;
+  logic        refuse_q;
+  logic [7:0]  refuse_obj;
 
   // Count the requests
   // Entries stay until their check commits, so a dropped B can read its
@@ -748,7 +755,7 @@ module ftc_probe_q (
   // late one is only closed out here.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      to_probe[k] = (c2_state[k] == SS_WAIT || c2_state[k] == SS_FETCH) && ready[k];
+      to_probe[k] = (c2_state[k] == SS_WAIT || c2_state[k] == SS_FETCH) && ready[k] && !give_up;
       to_fetch[k] = c2_state[k] == SS_WAIT && !ready[k] && c2_cover.closed && !c2_unseen && in_object[k];
       to_trunc[k] = c2_state[k] == SS_WAIT && !ready[k] && c2_cover.closed && !c2_unseen && !in_object[k];
       fetch_left[k] = c2_state[k] == SS_FETCH && !ready[k] && !late[k];
@@ -806,6 +813,34 @@ module ftc_probe_q (
   assign hold = c2_valid && (victim_unsure || |(decided_least & queue_short)
                              || !check_admit && |(to_probe & adds_ref));
   assign commit = c2_valid && !hold;
+
+  // Give up an admission hold after seven cycles
+  // The slots that keep the check out can be pinned by re-sent beats queued
+  // behind it, which commit only after it. The check then commits with its
+  // ready probes left waiting, and asks for a check of its object, which
+  // comes after those beats.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      refused[k] = give_up && (c2_state[k] == SS_WAIT || c2_state[k] == SS_FETCH) && ready[k];
+    end
+  end
+
+  assign give_up = admit_wait == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      admit_wait <= '0;
+      refuse_q <= 1'b0;
+    end else begin
+      if (commit || !c2_valid) begin
+        admit_wait <= '0;
+      end else if (!check_admit && |(to_probe & adds_ref) && !give_up) begin
+        admit_wait <= admit_wait + 1'b1;
+      end
+      refuse_q <= commit && |refused;
+    end
+    refuse_obj <= c2_request.obj;
+  end
 
   // Report an object that closed with nothing left
   // The report unit takes the request and the re-sent count a cycle after
@@ -1168,9 +1203,13 @@ module ftc_probe_q (
 
   // Check one object again when a resolution could not place its child
   // A second such object before the first is pushed, or a missed report,
-  // starts a sweep of every object instead.
-  assign rescan_one = u_rescan && (!single_valid || single_obj == u_push_obj);
-  assign rescan_all = rep_rescan || u_rescan && !rescan_one;
+  // starts a sweep of every object instead. A check that gave up its
+  // admission asks the same way.
+  assign rescan_any = u_rescan || refuse_q;
+  assign rescan_obj = u_rescan ? u_push_obj : refuse_obj;
+  assign rescan_one = u_rescan ? !(refuse_q && u_push_obj != refuse_obj) && (!single_valid || single_obj == u_push_obj)
+                               : refuse_q && (!single_valid || single_obj == refuse_obj);
+  assign rescan_all = rep_rescan || rescan_any && !rescan_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
@@ -1181,7 +1220,7 @@ module ftc_probe_q (
       single_valid <= 1'b0;
     end
     if (rescan_one) begin
-      single_obj <= u_push_obj;
+      single_obj <= rescan_obj;
     end
   end
 
