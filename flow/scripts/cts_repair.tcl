@@ -80,9 +80,12 @@ report_clock_skew -setup
 # Repair setup and hold, and legalize the new cells
 # A level that still misses setup by far gets a bounded setup repair and then
 # a hold repair that may keep setup misses, because the full repair does not
-# end on such a netlist (seq-route-1: stopped after 80 minutes).
+# end on such a netlist (seq-route-1: stopped after 80 minutes; seq-route-2:
+# about 20 s an iteration with the tree propagated).
 if { [info exists ::env(FTC_CTS_SETUP_ITERATIONS)] } {
-  repair_timing_helper -setup -max_iterations $::env(FTC_CTS_SETUP_ITERATIONS)
+  if { $::env(FTC_CTS_SETUP_ITERATIONS) > 0 } {
+    repair_timing_helper -setup -max_iterations $::env(FTC_CTS_SETUP_ITERATIONS)
+  }
   repair_timing_helper -hold -allow_setup_violations
 } else {
   repair_timing_helper

@@ -40,4 +40,17 @@ export FTC_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FTC_SCRIPTS)/cts_macro_clocks.tcl
 export POST_CTS_TCL = $(FTC_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FTC_CTS_SETUP_ITERATIONS ?= 2000
+
+# Tree of BUFx12f in clusters of 30 sinks: at placement (seq-place-5) the
+# stock BUFx24 tree reached 270 ps of mean insertion at SS, because a lightly
+# loaded BUFx24 takes about 40 ps a level, and this one 223 ps
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 60
+export FTC_CTS_SETUP_ITERATIONS ?= 0
+export SKIP_REPORT_METRICS ?= 1
+
+# Global route
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FTC_SCRIPTS)/grt_repair.tcl
