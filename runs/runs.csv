@@ -19,3 +19,9 @@ lane,final,5.1,0,6.2,0,0,2288,lane-route-2
 seq,place,-634.9,-2294574,-9.7,0,,10334,seq-place-3
 top,place,9.6,0,6.2,0,,4403,top-place-7
 seq,place,-415.9,-1458644,-9.6,0,,9855,seq-place-4
+seq,place,-285.0,-937348,-10.1,0,,9571,seq-place-5
+seq,cts,-315.7,,10.0,,,,seq-place-5
+seq,grt,-372.4,,10.0,0,,,seq-place-5
+seq,place,-117.2,-179040,-9.2,0,,9754,seq-place-6
+seq,cts,-152.7,,9.7,,,,seq-place-6
+seq,grt,-177.9,,10.0,0,,,seq-place-6
