@@ -431,6 +431,8 @@ choice of the word comes from a register. Two probes of one object can be
 resolved in consecutive cycles without losing an update. The same three
 commit records forward the probe entries and parked reports that they
 write into the beat checks in C1, and the newest record is also seen in C2.
+C2 compares its object with the one in the resolution stage a cycle ahead,
+so only the record's slot bits are decoded when it takes a late probe.
 
 Resolution stage
 ~~~~~~~~~~~~~~~~

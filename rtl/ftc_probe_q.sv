@@ -164,14 +164,13 @@ module ftc_probe_q (
   request_t    c2_request;
   /* verilator lint_on UNUSEDSIGNAL */
   cover_t      c2_cover;
-  logic [20:0]           c2_end_limit;
-  logic                  c2_end_short;
   logic [3:0][31:0]      c2_probe;
   logic [3:0][2:0]       c2_hit;
   logic [3:0][2:0][3:0]  c2_slot;
   logic [3:0][2:0][11:0] c2_pick;
   logic [3:0][11:0]      c2_cand;
   logic [3:0]            c2_late;
+  logic                  c2_same_newest;
   logic                  c2_unseen;
   logic [11:0]           taken;
   logic                  b_stale;
@@ -238,6 +237,8 @@ module ftc_probe_q (
   logic [3:0][31:0] final_probe;
   logic [3:0]  ready;
   logic [3:0]  in_object;
+  logic [3:0]  in_object_kept;
+  logic [1:0]  in_object_newest;
   logic [3:0]  to_probe;
   logic [3:0]  to_fetch;
   logic [3:0]  to_trunc;
@@ -269,7 +270,6 @@ module ftc_probe_q (
   logic [QPLACES-1:0] oldest;
   entry_t [5:0] new_entry;
   logic [5:0]  new_valid;
-  logic [5:0][2:0] new_rank;
   logic [5:0][2:0] new_age;
   logic [QPLACES-1:0][3:0] slot_rank;
   logic [QPLACES-1:0] fill;
@@ -287,6 +287,8 @@ module ftc_probe_q (
   entry_t [QPLACES-1:0] fill_entry;
   logic [2:0]  credits;
   logic [2:0]  credits_next;
+  logic        fetch_issued;
+  logic [QPLACES-1:0] fetch_place;
   logic        issued_close;
   logic [3:0]  tag_count;
 
@@ -668,8 +670,6 @@ module ftc_probe_q (
       c2_request <= c1_request;
       c2_state_read <= c1_state;
       c2_cover <= cover_new;
-      c2_end_limit <= cover_new.obj_end - 21'd48;
-      c2_end_short <= cover_new.obj_end < 21'd48;
       // Clear the untouched bit taken from a C2 that decides the open probe
       // now. The slot 0 rebuilt for this check goes unused, since that slot
       // is busy by the time the check reaches C2.
@@ -682,6 +682,7 @@ module ftc_probe_q (
       c2_slot <= c1_slot;
       c2_pick <= c1_pick;
       c2_late <= '0;
+      c2_same_newest <= c1_request.obj == u_ss_obj;
       c2_unseen <= 1'b0;
       for (int k = 0; k < 4; k++) begin
         c2_cand[k] <= c1_live[k] ? c1_cand[k] : 12'd0;
@@ -700,6 +701,7 @@ module ftc_probe_q (
       end
       c2_probe <= late_probe;
       c2_late <= late;
+      c2_same_newest <= c2_request.obj == u_ss_obj;
       c2_unseen <= c2_unseen || alloc_now && alloc_obj == c2_request.obj;
     end
     if (!rst_n || bist_clear) begin
@@ -715,13 +717,15 @@ module ftc_probe_q (
   end
 
   // Stage C2: decide each probe of the object
+  // The match with the newest commit record is registered one edge ahead
+  // from the resolving object, so the records only pick among flops here.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       c2_state[k] = c2_state_read[k];
       late[k] = c2_late[k];
       late_probe[k] = c2_probe[k];
       for (int w = 0; w < 2; w++) begin
-        if (rec_hot[0][w][k] && rec_obj[0] == c2_request.obj) begin
+        if (rec_hot[0][w][k] && c2_same_newest) begin
           late[k] = 1'b1;
           late_probe[k] = rec_entry[0][w];
         end
@@ -748,7 +752,24 @@ module ftc_probe_q (
     );
 
     assign ready[k] = ready_bytes && !late[k];
-    assign in_object[k] = !c2_end_short && {1'b0, final_probe[k][19:0]} <= c2_end_limit;
+    assign in_object_kept[k] = {2'b0, c2_probe[k][19:0]} + 22'd48 <= {1'b0, c2_cover.obj_end};
+  end
+
+  // Test the end for both words ahead of the late-write select
+  // The window length is added to the offset rather than taken from the
+  // end, which also covers an object shorter than a window.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      in_object_newest[w] = {2'b0, rec_entry[0][w][19:0]} + 22'd48 <= {1'b0, c2_cover.obj_end};
+    end
+    for (int k = 0; k < 4; k++) begin
+      in_object[k] = in_object_kept[k];
+      for (int w = 0; w < 2; w++) begin
+        if (rec_hot[0][w][k] && c2_same_newest) begin
+          in_object[k] = in_object_newest[w];
+        end
+      end
+    end
   end
 
   // A probe created after the read is already known not to be ready, so a
@@ -800,7 +821,7 @@ module ftc_probe_q (
   // only pick one of the four results
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      queue_short[n] = {1'b0, queue_count} + 5'(n + 1) > 5'(QDEPTH - 2) + 5'(issue_now);
+      queue_short[n] = issue_now ? {1'b0, queue_count} > 5'(QDEPTH - 2 - n) : {1'b0, queue_count} > 5'(QDEPTH - 3 - n);
     end
     decided_least[0] = |decided;
     decided_least[1] = decided[0] && (decided[1] || decided[2] || decided[3])
@@ -1002,7 +1023,9 @@ module ftc_probe_q (
   end
 
   // Offer the resolution what the checks leave free
-  assign u_room = queue_count <= 4'(QDEPTH - 2) + 4'(issue_now) ? 2'd2 : 2'(4'(QDEPTH) + 4'(issue_now) - queue_count);
+  // Work out the room for both outcomes of the pick, which comes last
+  assign u_room = issue_now ? (queue_count <= 4'(QDEPTH - 1) ? 2'd2 : 2'(4'(QDEPTH + 1) - queue_count))
+                            : (queue_count <= 4'(QDEPTH - 2) ? 2'd2 : 2'(4'(QDEPTH) - queue_count));
 
   // Number the new entries
   // The queue has two places more than entries, so at least two places are
@@ -1041,16 +1064,10 @@ module ftc_probe_q (
     for (int n = 0; n < 6; n++) begin
       new_valid[n] = new_want[n] && (n >= 4 || commit);
     end
-    new_rank[4] = 3'd0;
-    new_rank[5] = 3'd1;
     new_age[4] = 3'd4;
     new_age[5] = 3'd5;
     for (int k = 0; k < 4; k++) begin
-      new_rank[k] = 3'd2;
       new_age[k] = 3'(k);
-      for (int m = 0; m < k; m++) begin
-        new_rank[k] = new_rank[k] + 3'(new_want[m]);
-      end
     end
   end
 
@@ -1071,15 +1088,17 @@ module ftc_probe_q (
         rank_place[r][i] = open_place[i] && slot_rank[i] == 4'(r);
       end
     end
-    for (int n = 0; n < 6; n++) begin
+    // Select a decision's place with the earlier decisions themselves
+    // A count of them followed by a compare put an adder behind the late
+    // decisions.
+    new_place[4] = rank_place[0];
+    new_place[5] = rank_place[1];
+    for (int n = 0; n < 4; n++) begin
       new_place[n] = '0;
-      for (int r = 0; r < 6; r++) begin
-        if (r <= (n >= 4 ? n - 4 : n + 2) && new_rank[n] == 3'(r)) begin
-          new_place[n] = rank_place[r];
+      for (int p = 0; p < (1 << n); p++) begin
+        if (new_want[n] && (new_want & 6'((1 << n) - 1)) == 6'(p)) begin
+          new_place[n] = rank_place[2 + $countones(4'(p))];
         end
-      end
-      if (n < 4 && !new_want[n]) begin
-        new_place[n] = '0;
       end
     end
     for (int i = 0; i < QPLACES; i++) begin
@@ -1169,7 +1188,15 @@ module ftc_probe_q (
   end
 
   // Issue register
-  assign credits_next = credits - 3'(issue_now && issued.kind == QK_FETCH) + 3'(fetch_credit);
+  // Test the credits left for both outcomes of the pick
+  always_comb begin
+    for (int i = 0; i < QPLACES; i++) begin
+      fetch_place[i] = queue[i].kind == QK_FETCH;
+    end
+  end
+
+  assign fetch_issued = |(oldest & fetch_place);
+  assign credits_next = credits - 3'(fetch_issued) + 3'(fetch_credit);
 
   always_ff @(posedge clk) begin
     if (!rst_n || bist_clear) begin
@@ -1185,7 +1212,7 @@ module ftc_probe_q (
         tag_count <= tag_count + 1'b1;
       end
       credits <= credits_next;
-      credit_ok <= credits_next != 3'd0;
+      credit_ok <= fetch_issued ? credits != (fetch_credit ? 3'd0 : 3'd1) : credits != (fetch_credit ? 3'd7 : 3'd0);
     end
     probe_tag <= tag_count;
     probe_offset <= issued.probe[4:0];

@@ -25,3 +25,4 @@ seq,grt,-372.4,,10.0,0,,,seq-place-5
 seq,place,-117.2,-179040,-9.2,0,,9754,seq-place-6
 seq,cts,-152.7,,9.7,,,,seq-place-6
 seq,grt,-177.9,,10.0,0,,,seq-place-6
+seq,place,-67.8,-89369,2.0,,,,seq-place-7
