@@ -56,10 +56,31 @@ dict for {number inst} $lanes {
   place_fixed_macro $inst $x0 $y0 R0
 }
 
-# Place the sequencer at the east end of its slice, one channel from the lanes
+# Place the sequencer at the east end of its slice, one channel from the
+# lanes as they were placed
 lassign [dict get $boxes sequencer] slice_x0 slice_y0 slice_x1 slice_y1
-set seq_x0 [expr { $slice_x1 - $channel - $seq_width }]
+set lane_west [expr { min([microns [[[dict get $lanes 0] getBBox] xMin]], \
+  [microns [[[dict get $lanes 2] getBBox] xMin]]) }]
+set seq_x0 [expr { $lane_west - $channel - $seq_width }]
 place_fixed_macro $sequencer $seq_x0 $slice_y0 R0
+
+# Step the sequencer east by whole track pitches until the channel is no
+# wider than planned. place_macro snaps its origin west onto the pin tracks,
+# which left the channel 0.03 um too wide.
+set pitch 0.048
+set gap [expr { $lane_west - [microns [[$sequencer getBBox] xMax]] }]
+if { $gap > $channel + 1e-4 } {
+  set steps [expr { int(ceil(($gap - $channel) / $pitch - 1e-6)) }]
+  $sequencer setPlacementStatus PLACED
+  lassign [$sequencer getLocation] location_x location_y
+  $sequencer setLocation [expr { $location_x + [ord::microns_to_dbu [expr { $steps * $pitch }]] }] $location_y
+  $sequencer setPlacementStatus FIRM
+  set gap [expr { $lane_west - [microns [[$sequencer getBBox] xMax]] }]
+}
+puts [format "Channel: sequencer %.3f um from lanes 0 and 2 (limit %.1f)" $gap $channel]
+if { $gap > $channel + 1e-4 || $gap < 0 } {
+  error "the sequencer stands $gap um from the lanes"
+}
 
 # Keep cells out of the channels between partitions
 proc channel_blockage { x0 y0 x1 y1 } {

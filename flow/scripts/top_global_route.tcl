@@ -14,6 +14,19 @@ foreach net [$block getNets] {
 }
 puts "Clock layers: $released clock nets routed as signals, the trunk on M6 and M7"
 
+# Take the tree builder's double spacing off every net but the trunk. It
+# puts the rule on the root net of each tree, and with one tree behind each
+# of the 384 history byte gates the segment region overflowed, until the
+# router dropped the rule itself, from the trunk too (GRT-0273).
+set relaxed 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] != "NULL" && ![string match clk_trunk* [$net getName]] } {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "Clock layers: double spacing taken off $relaxed tree nets"
+
 # Route the trunk on M6 and M7, as the estimate after the tree assumed. The
 # router applies the clock range to non-leaf clock nets only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7

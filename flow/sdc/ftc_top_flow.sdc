@@ -79,3 +79,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # the tree for speed.
 set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# Leave scan_en out of the bound into apb_clk
+# That bound is meant for the APB handshake. The scan enable's input delay
+# counts from the mean clk arrival, so the bound asked its tree to reach the
+# apb_clk flops within one core period of that arrival. No mode needs this,
+# because the enable settles many cycles ahead of a capture edge and sign-off
+# holds it constant by case analysis in every mode.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]

@@ -57,13 +57,26 @@ export FTC_PARTITION_NETLISTS = $(foreach partition,lane seq,$(firstword $(wildc
 
 # Clock tree
 export FTC_CLOCK_PORT = clk
+export FTC_CLOCK_REGION = 60
+export FTC_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export FTC_TRUNK_SPAN = 150
 export FTC_FLOW_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(FTC_SCRIPTS)/top_clock_hold.tcl
 export POST_CTS_TCL = $(FTC_SCRIPTS)/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Repair hold to 4 ps over the 8 ps of hold uncertainty. Each scan link runs
+# from QN straight into SI, and with the shared 10 ps margin about 3,300
+# endpoints that already met hold, most of them scan links, took a buffer each.
+export HOLD_SLACK_MARGIN = 4
+
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FTC_SCRIPTS)/top_global_route.tcl
+
+# Hand what overflow is left after the router's iterations to the detailed
+# router. About 300 gcells in the segment region stayed one track over after
+# 60 iterations, and without this the stage writes no guides at all.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FTC_SCRIPTS)/top_final_rc.tcl
