@@ -12,7 +12,9 @@ The sequencer views come from its placement and carry no clock tree, so the
 copies that the top reads carry the routed lane's clock pin capacitance
 (7.7 fF at SS, 8.7 fF at FF) in place of the whole placed clock net (4.65 pF
 at SS). The trunk gives the sequencer's pin the planned 200 ps as a delay
-branch, as in ``top-route-1``.
+branch, as in ``top-route-1``. The copies were edited by hand in the build
+folder for this run; ``make`` does not make them, and the routed sequencer
+views will replace them.
 
 Channel
 -------

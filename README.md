@@ -12,8 +12,8 @@ scan. The flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 **This design is not signed off.** The lane is routed to GDS and passes
 every sign-off check except those that run the top testbench (bench,
-gate-level runs, coverage, mutants, power and IR drop). The sequencer and the top are placed at full size, and the sequencer
-misses timing. What is open is listed below and in
+gate-level runs, coverage, mutants, power and IR drop). The sequencer is placed and routed globally at full size and misses
+timing, and the top is placed. What is open is listed below and in
 `signoff/pending`.
 
 ![Routed lane, run lane-route-2](runs/lane-route-2.png)
@@ -28,12 +28,12 @@ on the south edge.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -415.9 ps at placement (RTL paths, see the run record); -180.5 ps on the synthesized netlist of the landed RTL, no wires | `seq-place-4`; `make seq-synth-timing` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -117.2 ps at placement and -177.9 ps at global route without setup repair after the tree (RTL `621d15e`); +88.6 ps on its synthesized netlist, no wires | `seq-place-6`; `make seq-synth-timing` |
 | Setup at SS, top | 0 ps (placement: -45 ps) | +23.7 ps on functional paths and +9.6 ps on the scan enable at placement, with partition views of an earlier RTL | `top-place-7` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
-| Clock insertion, sequencer | about 200 ps from its pin | about 270 ps on a trial tree with the pin at the east end of the south edge; the pin now stands at the middle | `seq-route-1` |
+| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 223.7 ps mean at SS, 211.7 to 234.9 ps, with four levels of BUFx12f from the pin in the middle of the south edge (270.5 ps with the stock BUFx24 tree) | `seq-place-6`, `seq-place-5` |
 | Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | no top clock tree yet | none |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 124.8 x 186.3 um at 52.7%; top 507.1 x 253.5 um at 57.0% (with the earlier sequencer) | `lane-route-2`, `seq-place-4`, `top-place-7` |
 | Channels | at most 12 um | 12.03 um between the sequencer and lanes 0 and 2 (`make top-cells`), a miss | `top-place-7` |
@@ -41,10 +41,10 @@ on the south edge.
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
 | Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,369 to 1,370, traced; top: stitched only on the views of an earlier sequencer (three chains of 3,510), 253% apart | `lane-route-1`, `seq-place-4`, `top-route-1` |
-| Beat rate | at least 99% | 84.1% | top testbench `workload` (seed 1, commit `3606e32`) |
+| Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
-| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 68,417 at synthesis with buffers (the size check passes, counting without buffers and ties); 67,298 for the landed RTL | `seq-place-4`; `make seq-synth-timing` |
+| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 68,571 at synthesis with buffers, 61,151 without buffers and ties as the size check counts | `seq-place-6` |
 | Cells, top | 12,000 planned | about 26,100 of its own at synthesis | sizing (`runs/sizing.rst`) |
 | Testbench time | twelve runs under 15 s | 15.9 to 16.4 s of CPU on a loaded machine, a miss; sign-off's sum was 24.2 s under that load | top testbench |
 | No control output unknown after reset | four-state run | 0 of 1,344 samples unknown | `make four-state` (CI) |
@@ -107,14 +107,20 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 ## Open items
 
 - The sequencer does not sustain one beat a cycle (design review S8): 84.1%.
-  The workload asks for 6,546 windows and 216 fetches for 6,510 beats, and
-  fetch and truncation entries pass through the single resolution slot, so
-  about 96% is the ceiling until they are resolved beside the window
-  pipeline. Coverage, mutants, power and IR drop wait for this run to pass.
-- The sequencer misses timing by 371 ps at placement (`seq-place-4`); the
-  landed RTL is at -180.5 ps on its synthesized netlist and is not placed.
-  No sequencer clock tree, routing or GDS exists, because the repair after
-  the tree does not end on a netlist this far off (`seq-route-1`).
+  Windows become ready in bursts, so the issue queue is empty in 994 cycles
+  of the run and fetch entries take 216 more (`workload-2`). A queue model
+  needs about 96 banked ready windows for 99%, and twelve history lines
+  allow about eight. A prototype with fetch entries beside the window
+  pipeline gained 1.5 points on average and was not taken. The rates need a
+  plan decision (more than one window a cycle, or a deeper history).
+  Coverage, mutants, power and IR drop wait for this run to pass.
+- The workload deadlocked on 5 of 60 seeds (design review S9). A check that
+  is refused admission for seven cycles now gives up, and those seeds end.
+  The bench's twelve runs use seed 1, so no bench run covers it.
+- The sequencer misses timing by 72 ps at placement (`seq-place-6`, -117.2
+  ps), and the stages after placement repair hold only, so setup at global
+  route is -177.9 ps. The worst paths forward the resolution's probe RAM
+  write into the check and on into the issue queue.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
 - The top is placed (`top-place-7`) from the RTL and partition views of an
@@ -135,7 +141,7 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
-  states); the pipeline model passed earlier (933,155 states) and hit the
-  300 s limit when run again on a loaded machine. Their seven
+  states), and the pipeline model passes on two threads (933,155 states,
+  176 s on a loaded machine). Neither contains the admission limit of S9. Their seven
   counterexamples are bench cases in the runs `model_cases` and
   `held_window`, which both pass.
