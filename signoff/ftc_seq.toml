@@ -65,8 +65,8 @@ reason = "fetch_req[19:14] is the length field, which is 48 for every fetch (Int
 [[allow]]
 what = "unread_input"
 names = [
-  "win_tag[0]", "win_tag[1]", "win_tag[2]", "win_tag[3]",
+  "win_valid", "win_tag[0]", "win_tag[1]", "win_tag[2]", "win_tag[3]",
   "mhit_valid", "mhit_tag[0]", "mhit_tag[1]", "mhit_tag[2]", "mhit_tag[3]",
   "cfg_addr[7]"
 ]
-reason = "win_tag, mhit_valid and mhit_tag are checked against the probe three and nine edges old by assertions only, and the sequencer's tables (16 field selections, 128 rules) decode cfg_addr[6:0]"
+reason = "win_valid, win_tag, mhit_valid and mhit_tag are checked against the probe three and nine edges old by assertions only, and the sequencer's tables (16 field selections, 128 rules) decode cfg_addr[6:0]"

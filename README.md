@@ -12,8 +12,10 @@ scan. The flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 **This design is not signed off.** The lane is routed to GDS and passes
 every sign-off check except those that run the top testbench (bench,
-gate-level runs, coverage, mutants, power and IR drop). The sequencer is placed and routed globally at full size and misses
-timing, and the top is placed. What is open is listed below and in
+gate-level runs, coverage, mutants, power and IR drop). The sequencer is
+routed to GDS from the RTL of commit `3606e32` (`seq-route-2`) and misses
+timing, and its present RTL is placed. The top is placed and routed
+globally, and misses timing. What is open is listed below and in
 `signoff/pending`.
 
 ![Routed lane, run lane-route-2](runs/lane-route-2.png)
@@ -28,19 +30,19 @@ on the south edge.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -117.2 ps at placement and -177.9 ps at global route without setup repair after the tree (RTL `621d15e`); +88.6 ps on its synthesized netlist, no wires | `seq-place-6`; `make seq-synth-timing` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | +23.7 ps on functional paths and +9.6 ps on the scan enable at placement, with partition views of an earlier RTL | `top-place-7` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -67.8 ps at placement for the present RTL (+62.7 ps at synthesis, no wires); -117.2 ps placed and -177.9 ps at global route for RTL `621d15e`; the routed `3606e32` is in `seq-route-2` | `seq-place-7`, `seq-place-6`, `seq-route-2` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | -17.2 ps at placement (scan enable into `u_lane3`), -63.9 ps after the tree, -435.6 ps at global route (north lanes' clock branches routed round lane 1) | `top-route-2` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 223.7 ps mean at SS, 211.7 to 234.9 ps, with four levels of BUFx12f from the pin in the middle of the south edge (270.5 ps with the stock BUFx24 tree) | `seq-place-6`, `seq-place-5` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | no top clock tree yet | none |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 124.8 x 186.3 um at 52.7%; top 507.1 x 253.5 um at 57.0% (with the earlier sequencer) | `lane-route-2`, `seq-place-4`, `top-place-7` |
-| Channels | at most 12 um | 12.03 um between the sequencer and lanes 0 and 2 (`make top-cells`), a miss | `top-place-7` |
-| SLVT share | at most 32% | 0.0% at every level | `lane-route-2`, `seq-place-4`, `top-place-7` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | 539.0 ps to the latest top register, trunk 320.3 to 324.4 ps at the lane pins, estimated wires after the tree; not measured flat on routed netlists | `top-route-2` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 124.8 x 186.3 um at 53.0% placed; top 507.1 x 253.5 um at 60% placed | `lane-route-2`, `seq-place-7`, `top-route-2` |
+| Channels | at most 12 um | 12.000 um between the sequencer and lanes 0 and 2, from the floorplan script | `top-route-2` |
+| SLVT share | at most 32% | 0.0% at every level | `lane-route-2`, `seq-place-7`, `top-place-7` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,369 to 1,370, traced; top: stitched only on the views of an earlier sequencer (three chains of 3,510), 253% apart | `lane-route-1`, `seq-place-4`, `top-route-1` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,338 to 1,339, traced on the placed database; top: 16 chains of 1,394 to 1,395 stitched at placement, 0.1% apart, not flushed | `lane-route-1`, `seq-place-5`, `top-route-2` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -117,23 +119,23 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The workload deadlocked on 5 of 60 seeds (design review S9). A check that
   is refused admission for seven cycles now gives up, and those seeds end.
   The bench's twelve runs use seed 1, so no bench run covers it.
-- The sequencer misses timing by 72 ps at placement (`seq-place-6`, -117.2
-  ps), and the stages after placement repair hold only, so setup at global
-  route is -177.9 ps. The worst paths forward the resolution's probe RAM
-  write into the check and on into the issue queue.
+- The sequencer's present RTL misses the placement target by 23 ps
+  (`seq-place-7`, -67.8 ps). Its worst paths start at the tracker's
+  registered beat object and the mirror's line bits. The stages after
+  placement repair hold only while setup is this far off, so setup at
+  global route was -177.9 ps for the RTL before it (`seq-place-6`). The
+  routed sequencer (`seq-route-2`) is of the older RTL `3606e32`.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
-- The top is placed (`top-place-7`) from the RTL and partition views of an
-  earlier commit. Its flow now stitches 16 scan chains and lays a scripted
-  clock trunk (`top-route-1`, a trial on those views): the trunk reaches the
-  lane pins at 419 to 427 ps (budget 330 ps, spread 8.3 ps), the latest
-  register at 630.5 ps (limit 595 ps) with 1,729 delay buffers and 8,245 hold
-  buffers, and global routing overflowed where those buffers stand. The chains cannot meet the 15% band with the
-  older three-chain sequencer view, and signoff's timing groups need typical
-  views of the partitions, which the views rule does not write yet. No top
-  routing or GDS exists.
-- Every gap between the sequencer and lanes 0 and 2 is 12.03 um, 0.03 um
-  over the 12 um limit (`make top-cells` on `top-place-7`).
+- The top (`top-route-2`, on the placed sequencer's views, whose clock pin
+  load was edited by hand in the build folder) has its trunk within budget
+  (320 to 324 ps at the lane pins) and its latest register at 539 ps, and
+  global routing ends without overflow. The north lanes' clock branches were
+  routed round lane 1 on the lower layers, which put lanes 2 and 3 at 438 ps
+  and setup at -435.6 ps, so detailed routing was stopped. The fix is in
+  the trunk script and has not been through global routing. No top routing,
+  GDS or top sign-off exists. Hold is repaired to 4 ps over the uncertainty
+  at the top, which sign-off has not judged.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
