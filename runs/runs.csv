@@ -26,3 +26,4 @@ seq,place,-117.2,-179040,-9.2,0,,9754,seq-place-6
 seq,cts,-152.7,,9.7,,,,seq-place-6
 seq,grt,-177.9,,10.0,0,,,seq-place-6
 seq,place,-67.8,-89369,2.0,,,,seq-place-7
+seq,route,-391.5,,-2.1,0,0,,seq-route-2
