@@ -1,8 +1,12 @@
 # Routed timing repair
 
-# Start from the routed and filled stage, so that a second run repeats the first
+# Start from the routed and filled stage, so that a second run repeats the
+# first. A hold round starts from the stage that the swaps wrote.
+set source [expr { [info exists ::env(FTC_ECO_SOURCE)] ? $::env(FTC_ECO_SOURCE) : "5_3_fillcell" }]
+set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "5_4_eco" }]
+set hold_only [expr { [info exists ::env(FTC_ECO_HOLD_ONLY)] && $::env(FTC_ECO_HOLD_ONLY) }]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
 
 # Add the Vt flavours that the repair may swap to
@@ -21,15 +25,14 @@ set_propagated_clock [all_clocks]
 # straight from extraction they read hold 18 ps worse than sign-off did, and
 # read back they agree with it within 2 ps.
 define_process_corner -ext_model_index 0 X
-proc read_routed_parasitics { } {
+proc read_routed_parasitics { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_eco.spef
   write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-read_routed_parasitics
+read_routed_parasitics $::env(RESULTS_DIR)/$stage.spef
 puts "ECO: before the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -50,7 +53,9 @@ global_route -start_incremental
 # Repair setup by Vt swaps alone, which keep every cell's footprint and pins,
 # so that the routing stands. The margin covers the difference from
 # sign-off's extraction, which has its own RC at each corner.
-if { [info exists ::env(FTC_ECO_SLVT_SHARE)] } {
+if { $hold_only } {
+  puts "ECO: hold round on $source"
+} elseif { [info exists ::env(FTC_ECO_SLVT_SHARE)] } {
   source $::env(FTC_SCRIPTS)/eco_slvt.tcl
 } else {
   repair_timing -setup -sequence vt_swap -setup_margin 5 -verbose
@@ -60,16 +65,29 @@ if { [info exists ::env(FTC_ECO_SLVT_SHARE)] } {
 # After SLVT swaps in bulk, the incremental router has dropped the wires of
 # every net on a swapped cell, so a single hold buffer would send a third of
 # the nets back to the detailed router. The swaps are then applied alone.
-if { [info exists ::env(FTC_ECO_SLVT_SHARE)] } {
+if { [info exists ::env(FTC_ECO_SLVT_SHARE)] && !$hold_only } {
   puts "ECO: hold left to a round of its own"
 } else {
-  repair_timing -hold -hold_margin 2 -verbose
+  # Mend the few pins over the slew limit first. The placed repair works to
+  # the Liberty limit on estimated wires, and the extracted ones left a
+  # handful of pins up to 1.5% over it.
+  if { $hold_only } {
+    repair_design -slew_margin 10 -verbose
+  }
+  set hold_margin [expr { [info exists ::env(FTC_ECO_HOLD_MARGIN)] ? $::env(FTC_ECO_HOLD_MARGIN) : 2 }]
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
-# Legalize only the new cells, with every cell that was there before locked
+# Legalize only the new and resized cells, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  regsub {_ASAP7_75t_(R|L|SL)$} [lindex [dict get $before $name] 0] "" old_base
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "" base
+  if { $old_base == $base } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -88,7 +106,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [dict exists $before $name] } {
     lassign [dict get $before $name] old_master old_location
-    if { $old_location == [$inst getLocation] } {
+    # A Vt twin keeps the footprint and the pins, so its wires stand. A new
+    # size does not, and its nets are routed again.
+    regsub {_ASAP7_75t_(R|L|SL)$} $old_master "" old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $master "" base
+    if { $old_location == [$inst getLocation] && $old_base == $base } {
       if { $old_master != $master } {
         lappend swaps [list $name $master]
       }
@@ -102,7 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set swap_file [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+set swap_file [open $::env(RESULTS_DIR)/${stage}_swaps.txt w]
 foreach swap $swaps {
   puts $swap_file $swap
 }
@@ -112,7 +134,7 @@ puts "ECO: [llength $swaps] Vt swaps, [dict size $touched] nets on new or moved 
 # With Vt swaps alone, eco_swaps.tcl applies them to the routed stage in a
 # session of its own. Here the incremental router has dropped the wires of
 # every net on a swapped cell.
-file delete $::env(RESULTS_DIR)/5_4_eco.odb
+file delete $::env(RESULTS_DIR)/$stage.odb
 if { [dict size $touched] == 0 } {
   exit
 }
@@ -133,16 +155,16 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies and write the stage
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-read_routed_parasitics
+read_routed_parasitics $::env(RESULTS_DIR)/$stage.spef
 puts "ECO: after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb

@@ -7,7 +7,8 @@ if { [file exists $results/5_4_eco.odb] } {
   puts "ECO: the repair routed its own changes, nothing to swap"
   exit
 }
-read_db $results/5_3_fillcell.odb
+set source [expr { [info exists ::env(FTC_ECO_SOURCE)] ? $::env(FTC_ECO_SOURCE) : "5_3_fillcell" }]
+read_db $results/$source.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

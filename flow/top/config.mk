@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/scan_enable_hold.tcl
-export POST_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FTC_SCRIPTS)/top_global_place.tcl
 
 # Partition netlists, from which the stitching reads the partition chain
 # lengths: the routed one where it exists, else the synthesized one
