@@ -14,24 +14,20 @@ seq-grt:
 seq-route:
 	$(call orfs,seq,grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair hold and slew by buffers on the routed database, then setup by Vt
-# swaps on the result, and hand it to the final stage as its routed stage.
-# The buffers come first, because on the swapped database the ECO's detailed
-# router counted 1.1 million violations a third into its first pass. The swaps
-# take SLVT in bulk, up to 30% of the cells against the 32% limit, so the
-# stages from the repair on load all three flavours, while synthesis and
-# placement map to LVT and RVT only.
+# Repair the routed timing by Vt swaps on the routed database, and hand the
+# result to the final stage as its routed stage. The swaps take SLVT in bulk,
+# up to 30% of the cells against the 32% limit, so the stages from the repair
+# on load all three flavours, while synthesis and placement map to LVT and
+# RVT only. Hold and slew are not repaired here, because the detailed router
+# of a buffer round on the sequencer assigned every wire to tracks again, as
+# the full route does (90 minutes and 25 GB), and ran out of memory.
 SEQ_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
   FTC_ECO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 seq-eco:
-	$(call orfs,seq,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_hold $(SEQ_LATE_VT) \
-	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_5_hold FTC_ECO_HOLD_ONLY=1 FTC_ECO_HOLD_MARGIN=5)
-	source=5_3_fillcell; if [ -f $(SEQ_RESULTS)/5_5_hold.odb ]; then source=5_5_hold; fi; \
-	  $(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(SEQ_LATE_VT) \
-	    FTC_ECO_SOURCE=$$source FTC_ECO_SLVT_SHARE=0.30) && \
-	  $(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps $(SEQ_LATE_VT) \
-	    FTC_ECO_SOURCE=$$source)
+	$(call orfs,seq,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(SEQ_LATE_VT) \
+	  FTC_ECO_SLVT_SHARE=0.30)
+	$(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps $(SEQ_LATE_VT))
 	cp $(SEQ_RESULTS)/5_4_eco.odb $(SEQ_RESULTS)/5_route.odb
 
 seq-final:
