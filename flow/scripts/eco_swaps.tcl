@@ -1,9 +1,11 @@
 # Routed Vt swaps
 
-# Swap the masters that eco.tcl chose, on the routed stage. A Vt twin has the
-# same footprint and pins, so every wire stands.
+# Swap the masters that eco.tcl chose, or those of a list, on the routed
+# stage. A Vt twin has the same footprint and pins, so every wire stands.
 set results $::env(RESULTS_DIR)
-if { [file exists $results/5_4_eco.odb] } {
+set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "5_4_eco" }]
+set swap_list [expr { [info exists ::env(FTC_ECO_SWAPS)] ? $::env(FTC_ECO_SWAPS) : "$results/5_4_eco_swaps.txt" }]
+if { ![info exists ::env(FTC_ECO_SWAPS)] && [file exists $results/$stage.odb] } {
   puts "ECO: the repair routed its own changes, nothing to swap"
   exit
 }
@@ -21,8 +23,11 @@ if { [info exists ::env(FTC_ECO_LEFS)] } {
   }
 }
 set count 0
-set swap_file [open $results/5_4_eco_swaps.txt]
+set swap_file [open $swap_list]
 while { [gets $swap_file line] >= 0 } {
+  if { [string match "#*" $line] || [string trim $line] eq "" } {
+    continue
+  }
   lassign $line name master
   set inst [$block findInst $name]
   if { $inst == "NULL" } {
@@ -33,4 +38,4 @@ while { [gets $swap_file line] >= 0 } {
 }
 close $swap_file
 puts "ECO: $count Vt swaps on the routed stage"
-write_db $results/5_4_eco.odb
+write_db $results/$stage.odb

@@ -20,7 +20,8 @@ seq-route:
 # on load all three flavours, while synthesis and placement map to LVT and
 # RVT only. Hold and slew are not repaired here, because the detailed router
 # of a buffer round on the sequencer assigned every wire to tracks again, as
-# the full route does (90 minutes and 25 GB), and ran out of memory.
+# the full route does (90 minutes and 25 GB), and ran out of memory. The last
+# few misses of sign-off are mended by the listed swaps in eco_last_swaps.txt.
 SEQ_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
   FTC_ECO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -28,7 +29,9 @@ seq-eco:
 	$(call orfs,seq,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(SEQ_LATE_VT) \
 	  FTC_ECO_SLVT_SHARE=0.30)
 	$(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps $(SEQ_LATE_VT))
-	cp $(SEQ_RESULTS)/5_4_eco.odb $(SEQ_RESULTS)/5_route.odb
+	$(call orfs,seq,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_last $(SEQ_LATE_VT) \
+	  FTC_ECO_SOURCE=5_4_eco FTC_ECO_STAGE=5_4_last FTC_ECO_SWAPS=$(CURDIR)/flow/seq/eco_last_swaps.txt)
+	cp $(SEQ_RESULTS)/5_4_last.odb $(SEQ_RESULTS)/5_route.odb
 
 seq-final:
 	$(call orfs,seq,route do-finish do-gds $(SEQ_LATE_VT))
