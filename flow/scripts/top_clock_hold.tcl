@@ -133,7 +133,7 @@ dict for {index group} $members {
   set buffer [odb::dbInst_create $block $region_master clk_region_$region_number]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clk_region_$region_number]
+  set net [odb::dbNet_create $block clk_region_${region_number}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm Y] connect $net

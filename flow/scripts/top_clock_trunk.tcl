@@ -20,8 +20,10 @@ proc trunk_point { object } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
+# Name each net after its driver with a suffix, because a net and a cell of
+# one name stop Yosys from reading the written netlist
 proc trunk_net { block name } {
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
