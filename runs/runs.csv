@@ -35,3 +35,11 @@ seq,final,-27.0,,-3.5,0,0,10221,seq-route-3
 seq,place,-35.5,-19140,,,,,seq-place-8
 top,cts,-63.8,,-0.1,,,,top-route-3
 top,grt,-205.2,,4.0,0,,,top-route-3
+seq,cts,-70.6,,10.0,,,,seq-route-4
+seq,grt,-99.8,,10.0,0,,,seq-route-4
+seq,route,-104.0,-127073,0.5,,0,,seq-route-4
+seq,eco,-0.6,-0.6,,,,,seq-route-4
+top,place,-16.9,-16.9,,,,,top-route-4
+top,cts,-63.0,,-6.3,,,,top-route-4
+top,grt,-88.7,-2635,2.6,0,,,top-route-4
+top,route,,,,,0,,top-route-4

@@ -12,12 +12,21 @@ scan. The flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 **This design is not signed off.** The lane is routed to GDS and passes
 every sign-off check except those that run the top testbench (bench,
-gate-level runs, coverage, mutants, power and IR drop). The sequencer is
-routed to GDS from the RTL of commit `5b1127c` (`seq-route-3`) and misses
-setup by 27 ps and hold by 3.5 ps after a routed repair by SLVT swaps, and
-its present RTL is placed within the placement target (`seq-place-8`). The
-top is routed globally without overflow and misses setup by 205 ps. What is open is listed below and in
-`signoff/pending`.
+gate-level runs, coverage, mutants, power and IR drop). The sequencer of the
+present RTL is routed to GDS (`seq-route-4`) and now also meets setup, hold,
+slew and capacitance in `signoff run` at every mode and corner, after SLVT
+swaps on 30% of its cells and three listed Vt swaps; it fails the same
+bench-dependent checks as the lane. The top is routed to GDS for the first
+time (`top-route-4`), with the partitions merged, and its first sign-off run
+(without the DRC deck and the bench-dependent checks) misses setup by
+59.6 ps, hold by 8.1 ps in `func` and 312.8 ps in `shift`, and the slew
+limit on 371 pins. What is open is listed below and in `signoff/pending`.
+
+![Routed top, run top-route-4](runs/top-route-4.png)
+
+The routed top (run `top-route-4`): the sequencer in the west column, the
+four lanes in a 2x2 block in the east, and the strip below them. The top's
+M7 wires cross the south lanes north to south.
 
 ![Routed lane, run lane-route-2](runs/lane-route-2.png)
 
