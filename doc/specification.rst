@@ -620,6 +620,14 @@ BIST controls, under the window bus. The south lanes face the strip directly.
 The north lanes' pins face the 12 um channel between the lane rows, and the
 top reaches them on M7 over the south lanes.
 
+The merge's compare reads all four lanes' hits in one cycle, and each lane's
+hit pins lie at the east end of its south edge. After global placement the
+flow moves the merge's cells, in their placed order, into a box at the top
+of the strip centred between the two columns of hit pins, so that no hit
+crosses the strip more than once. The report buffer should stand near the
+report pins on the east edge, but no further east than the lanes' clock
+branch point, because a clock region east of it lengthens the trunk's spine.
+
 The west column holds three regions from north to south. The APB region,
 20 um tall, holds ``ftc_apb`` and ``ftc_cfg`` below the APB pins. The
 sequencer's slice holds the sequencer at its east end, one 12 um channel from

@@ -88,3 +88,17 @@ Own checks (before the three swaps)
    scan: 7 chains of 1,437 to 1,438, every scan flop on a chain, all 7 flushed
 
 The clock tree still misses its insertion and skew limits by 11 and 3 ps.
+
+Sign-off after the three swaps
+------------------------------
+
+``signoff run`` on the final layout with the three swaps (run with
+``--record``). Slack and electrical fail only on their pending rows, which
+no longer cover a miss and have been removed:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, crossings, lvs, equiv, macros, parasitics, corners, routing
+   FAIL  electrical   pending/*: nothing fails under the pending row ftc_seq:electrical: remove the row
+   FAIL  slack        pending/*: nothing fails under the pending row ftc_seq:slack: remove the row
+   OPEN  bench, coverage, mutants, power, ir   the workload run's beat rate (84.1% against 99%)

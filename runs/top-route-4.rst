@@ -92,3 +92,50 @@ paths got worse (-172.8 ps in the repair after the tree). That placement was
 stopped and the run went on from the first one. The report buffer must
 stand west of the lanes' branch point (x = 418 um), or take its enables
 from registers, which is an RTL change not made here.
+
+Detailed route, GDS and first sign-off
+--------------------------------------
+
+Detailed routing from the global route of the first placement took 2 h 23
+min on six threads (26.9 GB): 20,721 violations after the first pass, 4,691
+and 4,138 after the next two, 0 after the last. The final report, the fill
+and the GDS merge were made with the routed sequencer of ``seq-route-4``
+(round-5 RTL), whose pins and outline equal those of ``seq-route-3``.
+
+The first ``signoff run`` of the routed top left out the DRC deck, for time,
+and the checks that run the top testbench's workload (bench, coverage,
+mutants, gate-level runs, power, IR), which fail on the beat rate at every
+level. Yosys could not read the written netlist at first, because 152 trunk,
+delay and region nets carried the name of the buffer that drives them. They
+were renamed on the filled stage and the report and GDS written again; the
+trunk and region scripts now give those nets a ``_net`` suffix.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, grid, equiv, rtl, parasitics, corners, clocks, sdc, routing
+   FAIL  structure    apb_paddr[1:0] unread (now allowed, word addresses)
+   FAIL  crossings    fetch_req[19:14] from the sequencer read as unclocked (now listed as static)
+   FAIL  macros       the sequencer's abstract differs from the one the top was built with (obstructions 14 nm lower)
+   FAIL  electrical   371 pins over 0.32 ns at SS (worst u_cfg/_911_/C 0.5867 ns), 2 over their capacitance limit
+   FAIL  slack        setup -59.6 ps (u_seq/probe_slot2 -> u_cutter/line2_q, 115 endpoints)
+                      hold -8.1 ps at FF in func (179), -312.8 ps in shift (apb_clk data into clk registers)
+   FAIL  exceptions   the flow's false path from scan_en into apb_clk matches no path in a sign-off mode
+   FAIL  constrained  18 u_fetch_buf registers of the tied fetch length bits are timed in no mode
+
+The lvs check had not ended when this was written.
+
+The project's own checks on the routed top, with the partitions' netlists
+and parasitics joined under it (``make top-parasitics``):
+
+.. code-block:: text
+
+   flat timing func slow: setup -194.6 ps (u_cutter -> u_lane3/win_data_q), TNS -19,146 ps; hold +8.7 ps
+   flat timing func fast: setup +78.2 ps; hold -8.1 ps, TNS -467 ps
+   clock tree: insertion 545.1 ps at most from the corner pin (limit 595), mean 487.4 ps; skew 120.1 ps (limit 100)
+   cells: SLVT 0.0% of 32,703; utilization 60.7% of a 477.9 x 237.9 um core; 6 channels of at most 12.0 um
+   scan: 16 chains, 22,992 of 22,992 scan flops on chains, lengths 1,429 to 1,447 (1.3% apart)
+
+Flat setup is 135 ps worse than the view-based sign-off, on the window path
+into lane 3's input registers, which the views time only up to the lane's
+pins. The cause of the difference has not been run down. The top's scan
+shift simulation and the flat sessions in shift and bist were not run.

@@ -40,24 +40,25 @@ on the south edge.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | -35.5 ps at placement for the present RTL; -27.0 ps in `signoff run` for the routed RTL `5b1127c` after SLVT swaps (-174.8 ps routed before them), with -33.6 ps at output `fetch_req[2]` | `seq-place-8`, `seq-route-3` |
-| Hold at FF, sequencer | 0 ps | -3.5 ps on three `cfg_data` inputs in `signoff run` | `seq-route-3` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | -17.2 ps at placement (scan enable into `u_lane3`), -63.8 ps after the tree, -205.2 ps after repair at global route (lane 3's hit outputs into `u_merge`) | `top-route-2`, `top-route-3` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
+| Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | -59.6 ps in `signoff run` on the partitions' views (115 endpoints); -194.6 ps in flat timing (into lane 3's window registers); -88.7 ps at global route | `top-route-4` |
+| Hold at FF, top | 0 ps | -8.1 ps in `func` (179 endpoints), flat and in `signoff run`; -312.8 ps in `shift` (apb_clk data into clk registers) | `top-route-4` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
-| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 200.8 ps mean at SS routed, 223.5 ps at most, skew 42.5 ps (limit 40), BUFx12f tree, in `make seq-clock-tree` | `seq-route-3` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | 588.4 ps to the latest register (the sequencer's, on the views of `seq-route-2`), trunk 326.1 to 340.8 ps at the partition pins (budget 330 ps), estimated wires after the tree; not measured flat on routed netlists | `top-route-3` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer 124.8 x 186.3 um at 54.7% routed; top 507.1 x 253.5 um at 60% placed | `lane-route-2`, `seq-route-3`, `top-route-2` |
-| Channels | at most 12 um | 12.000 um between the sequencer and lanes 0 and 2, from the floorplan script | `top-route-2` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 0.0% | `lane-route-2`, `seq-route-3`, `top-place-7` |
+| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | 545.1 ps at most, 487.4 ps mean, skew 120.1 ps, flat on the routed netlists and parasitics (`make top-clock-tree`); trunk 321.4 to 332.9 ps at the partition pins (budget 330 ps) | `top-route-4` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 60.7% routed | `lane-route-2`, `seq-route-4`, `top-route-4` |
+| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-4` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 0.0% | `lane-route-2`, `seq-route-4`, `top-route-4` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,420 to 1,421, flushed in `make seq-scan-shift` on `seq-route-3`; top: 16 chains of 1,394 to 1,395 stitched at placement, 0.1% apart, not flushed | `lane-route-1`, `seq-route-3`, `top-route-2` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,429 to 1,447 traced on the routed top, 1.3% apart, not flushed | `lane-route-1`, `seq-route-4`, `top-route-4` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
-| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 68,698 at synthesis with buffers for the present RTL; 69,442 for `5b1127c`, within the size check in `signoff run` | `seq-place-8`, `seq-route-3` |
+| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 68,698 at synthesis with buffers, within the size check in `signoff run` | `seq-route-4` |
 | Cells, top | 12,000 planned | about 26,100 of its own at synthesis | sizing (`runs/sizing.rst`) |
 | Testbench time | twelve runs under 15 s | 15.9 to 16.4 s of CPU on a loaded machine, a miss; sign-off's sum was 24.2 s under that load | top testbench |
 | No control output unknown after reset | four-state run | 0 of 1,344 samples unknown | `make four-state` (CI) |
@@ -90,8 +91,8 @@ its own checks on each routed level. Each prints its figures and a PASS or
 FAIL line and exits non-zero on a failure; a missing file, an unread report,
 a crash or a time-out counts as a failure. `make checks-bad-cases` runs each
 check on a damaged input from `tests/cases/` and fails unless every check
-reports the damage. They have run on the routed lane and on the routed
-sequencer of `seq-route-3`; the top has no routed netlist yet.
+reports the damage. They have run on the routed lane, on the routed
+sequencer of `seq-route-4` and on the routed top of `top-route-4`.
 
 | Command | What it checks | Limit |
 |---|---|---|
@@ -107,10 +108,15 @@ runs `signoff run` on each and then these checks (the top's stage targets
 are not proven end to end). On the routed lane (`lane-route-2`): flat
 timing +5.6 ps setup and +6.9 ps hold (func), insertion 179.0 to 210.5 ps
 with 31.5 ps of skew, 0.0% SLVT at 53.7%, two chains of 787 flushed. On
-the routed sequencer (`seq-route-3`): flat timing -33.3 ps setup at SS and
--3.5 ps hold at FF (func), insertion 200.8 ps mean and 223.5 ps at most with
-42.5 ps of skew, 30.0% SLVT at 54.7%, seven chains of 1,420 to 1,421
-flushed. The flat timing and the scan shift read every threshold flavour and
+the routed sequencer (`seq-route-4`, before its three listed swaps): flat
+timing -0.5 ps setup at SS (`scan_out[3]`) and -0.0 ps hold at FF (one scan
+link), insertion 204.7 ps mean and 231.0 ps at most with 42.9 ps of skew,
+30.0% SLVT at 55.0%, seven chains of 1,437 to 1,438 flushed. On the routed
+top (`top-route-4`): flat timing -194.6 ps setup at SS and -8.1 ps hold at
+FF (func), insertion from the corner pin 545.1 ps at most with 120.1 ps of
+skew, 0.0% SLVT, six channels of at most 12.0 um, 16 chains of 1,429 to
+1,447 traced; its scan shift and its shift and bist timing sessions were not
+run. The flat timing and the scan shift read every threshold flavour and
 fail on a cell that has no model. The
 four-state run reads the Verilog that yosys-slang writes from the RTL,
 because Icarus cannot elaborate the RTL itself, and that Verilog is the more
@@ -138,30 +144,33 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The workload deadlocked on 5 of 60 seeds (design review S9). A check that
   is refused admission for seven cycles now gives up, and those seeds end.
   The bench's twelve runs use seed 1, so no bench run covers it.
-- The sequencer's present RTL places at -35.5 ps (`seq-place-8`), within
-  the placement target, and has not been routed. The routed sequencer
-  (`seq-route-3`) is of the RTL before it, `5b1127c`, and misses setup by
-  27.0 ps (260 endpoints), an output by 33.6 ps and hold by 3.5 ps on three
-  inputs after SLVT swaps on 30% of its cells. Sizing after the swaps
-  stopped with `RSZ-0074`, and no hold round has been written for the
-  routed repair. Its clock tree is 3.5 ps over the 220 ps insertion budget
-  and 2.5 ps over the 40 ps skew budget.
+- The sequencer (`seq-route-4`) meets timing and the electrical limits in
+  `signoff run`, but only after bulk SLVT swaps on 30.0% of its cells
+  against the 32% limit, so a later RTL change has little room. Its clock
+  tree is 11 ps over the 220 ps insertion budget and 2.9 ps over the 40 ps
+  skew budget. A buffer round for hold on the routed stage re-routed the
+  whole level and ran out of memory, so hold and slew are mended only by
+  listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
-- The top (`top-route-3`, on the routed views of `seq-route-2`) ends global
-  routing without overflow, now that the router may use M7 above the
-  partitions. Its trunk is 10.8 ps over budget (326.1 to 340.8 ps at the
-  partition pins) and its latest register is at 588.4 ps. Setup after
-  repair at global route is -205.2 ps, on lane 3's hit outputs into
-  `u_merge`, whose wires and registers need work. Detailed routing was
-  still running when this was written; no top GDS or top sign-off exists.
-  Hold is repaired to 4 ps over the uncertainty at the top, which sign-off
-  has not judged.
+- The top (`top-route-4`) is routed without violations and merged to GDS,
+  but misses setup by 59.6 ps in `signoff run` (sequencer probe slots into
+  the cutter) and by 194.6 ps in flat timing (the window into lane 3's
+  registers), hold by 8.1 ps in `func` and by 312.8 ps in `shift`, where
+  the `apb_clk` registers' data reaches `clk` registers across the two
+  trees. 371 pins break the slew limit, led by a net in `u_cfg`.
+  `rep_ready` reaches the report buffer's clock gates 88.7 ps late at
+  global route, because the buffer was placed 150 um from the report pins,
+  and moving it beside them lengthened the clock trunk past its limits
+  (run record). The top was built on the abstract of `seq-route-3`, which
+  `macros` flags against that of `seq-route-4`, and its skew across levels
+  is 120.1 ps against 100 ps. The DRC deck and a full, recorded sign-off
+  run of the top have not been run.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
-- The own checks (`make checks`, listed below) have run on the lane and the
-  sequencer, not on the top.
+- The own checks have run on every routed level, but at the top only the
+  `func` timing sessions, the clock tree, the cells and the scan trace.
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
