@@ -112,7 +112,7 @@ trunk and region scripts now give those nets a ``_net`` suffix.
 
 .. code-block:: text
 
-   PASS  lock, size, placement, design, grid, equiv, rtl, parasitics, corners, clocks, sdc, routing
+   PASS  lock, size, placement, design, grid, equiv, rtl, parasitics, corners, clocks, sdc, routing, lvs
    FAIL  structure    apb_paddr[1:0] unread (now allowed, word addresses)
    FAIL  crossings    fetch_req[19:14] from the sequencer read as unclocked (now listed as static)
    FAIL  macros       the sequencer's abstract differs from the one the top was built with (obstructions 14 nm lower)
@@ -121,8 +121,7 @@ trunk and region scripts now give those nets a ``_net`` suffix.
                       hold -8.1 ps at FF in func (179), -312.8 ps in shift (apb_clk data into clk registers)
    FAIL  exceptions   the flow's false path from scan_en into apb_clk matches no path in a sign-off mode
    FAIL  constrained  18 u_fetch_buf registers of the tied fetch length bits are timed in no mode
-
-The lvs check had not ended when this was written.
+   FAIL  levels       the partitions' own runs do not pass (bench-dependent checks), and the lane's predates the round-5 RTL
 
 The project's own checks on the routed top, with the partitions' netlists
 and parasitics joined under it (``make top-parasitics``):
