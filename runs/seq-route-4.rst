@@ -92,13 +92,16 @@ The clock tree still misses its insertion and skew limits by 11 and 3 ps.
 Sign-off after the three swaps
 ------------------------------
 
-``signoff run`` on the final layout with the three swaps (run with
-``--record``). Slack and electrical fail only on their pending rows, which
+``signoff run`` on the final layout with the three swaps, started with
+``--record``. Its last sections (the constraint audits) had not ended after
+80 minutes when this was written, so ``runs/signoff.csv`` has no row for the
+sequencer yet. Slack and electrical fail only on their pending rows, which
 no longer cover a miss and have been removed:
 
 .. code-block:: text
 
-   PASS  lock, placement, size, structure, grid, design, crossings, lvs, equiv, macros, parasitics, corners, routing
+   PASS  lock, placement, size, structure, grid, design, crossings, lvs, equiv, macros, parasitics, corners, routing, drc, rtl
+   OPEN  gatesim      22 of 24 runs pass; workload fails on its rate
    FAIL  electrical   pending/*: nothing fails under the pending row ftc_seq:electrical: remove the row
    FAIL  slack        pending/*: nothing fails under the pending row ftc_seq:slack: remove the row
    OPEN  bench, coverage, mutants, power, ir   the workload run's beat rate (84.1% against 99%)

@@ -102,7 +102,8 @@ and 4,138 after the next two, 0 after the last. The final report, the fill
 and the GDS merge were made with the routed sequencer of ``seq-route-4``
 (round-5 RTL), whose pins and outline equal those of ``seq-route-3``.
 
-The first ``signoff run`` of the routed top left out the DRC deck, for time,
+The first ``signoff run`` of the routed top left out the DRC deck, for time
+(a run of the deck alone had not ended when this was written),
 and the checks that run the top testbench's workload (bench, coverage,
 mutants, gate-level runs, power, IR), which fail on the beat rate at every
 level. Yosys could not read the written netlist at first, because 152 trunk,

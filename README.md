@@ -164,8 +164,9 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   and moving it beside them lengthened the clock trunk past its limits
   (run record). The top was built on the abstract of `seq-route-3`, which
   `macros` flags against that of `seq-route-4`, and its skew across levels
-  is 120.1 ps against 100 ps. The DRC deck and a full, recorded sign-off
-  run of the top have not been run.
+  is 120.1 ps against 100 ps. The top's DRC deck was started on its own
+  and had no result at the time of writing, and no full, recorded sign-off
+  run of the top exists.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
