@@ -724,7 +724,7 @@ Clock tree
 ----------
 
 The clock pin is at the south-west corner. A scripted trunk of placed buffers
-on M6 and M7, at double width and spacing, runs east along the strip to the
+on M6 and M7, 0.16 um wide at 0.072 um spacing, runs east along the strip to the
 five partition clock pins and to the top's register groups. Each lane's
 clock pin is at the centre of its south edge, and the sequencer's is on its
 south edge. Each partition builds its own tree to 200 ps of insertion
@@ -733,7 +733,9 @@ other, which means that the sequencer's branch, close to the corner, is
 delayed to match the lanes'. The top's registers are balanced to pin arrival
 plus the partitions' insertion, so the history and the cutter beside the
 clock pin sit behind a delay branch. The SRAM clock pins hang on the register
-tree.
+tree. Double width (0.064 um) is not among the widths that the width table
+of M6 and M7 allows (0.032, 0.16, 0.288 um and up), so the trunk takes the
+next allowed width.
 
 .. list-table::
    :header-rows: 1

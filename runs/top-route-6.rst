@@ -1,11 +1,14 @@
 top-route-6
 ===========
 
-This run takes two fixes from the global routes of ``top-route-5`` and is
-carried to global routing only. It starts from the floorplan of
-``top-route-5`` (same netlist, same partition views) and runs placement, the
-clock tree and global routing again. Detailed routing is left for the next
-run.
+This run takes three fixes from ``top-route-5``: a calibrated estimate of
+the clock trunk, a strip and a channel buffer for every north lane input,
+and a trunk width that the layers' width table allows (design review F5).
+It starts from the floorplan of ``top-route-5`` (same netlist, same
+partition views). The first two fixes were judged at global route in two
+trials; the placement of the second trial was then taken, and the clock
+tree, global and detailed routing were run again on it with the new trunk
+width.
 
 Clock trunk estimate
 --------------------
@@ -143,6 +146,77 @@ The rising nets still take the channels for most of their length, so the
 slew limit is not met at this stage either. The remaining remedy inside the
 top is a routing rule that keeps these nets on M7, which the global router
 offers only by layer range for all signals or all clocks.
+
+Trunk width
+-----------
+
+The DRC deck on ``top-route-5`` flagged the trunk's 0.064 um wires on M6
+and M7 (M6.W.3, M7.W.3), since those layers allow widths of 0.032, 0.16,
+0.288 um and up. The trunk now takes 0.16 um at 0.072 um spacing, and the
+trunk script estimates it at a fifth of the resistance of M7 with the same
+0.170 fF a micron. The global router scales a rule's resistance by its
+width and keeps the layer's capacitance, so the estimate was expected to
+follow the global routes as before. The clock tree and global routing were
+run again on the placement of the second trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner (ps)
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - ``u_seq``
+   * - Pins on the trunk's estimate, as balanced
+     - 238.3
+     - 244.8
+     - 256.4
+     - 238.0
+     - 237.7
+   * - Pins on the global routes
+     - 212.8
+     - 218.9
+     - 229.6
+     - 213.8
+     - not measured
+
+On the trunk's estimate the pins lie 18.7 ps apart (limit 20) with the
+latest at 256.4 ps (budget 330), the top's registers at 410.5 to 480.3 ps
+(mean 437.5 ps against 439.9 ps), with 51 delay buffers. The global routes
+put the lane pins 24 to 27 ps earlier than the estimate, so at this width
+the estimate's capacitance is too high. It was not calibrated again for
+this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route and its repair
+     - Second trial (0.064 um trunk)
+     - This run (0.16 um trunk)
+   * - Worst setup
+     - -5.2 ps
+     - -61.9 ps (``u_lane3/win_data[257]``), 13 endpoints
+   * - Hold
+     - +6.9 ps, 814 buffers
+     - +7.3 ps, 922 buffers
+   * - Pins over the slew limit
+     - 278
+     - 474 (worst ``u_apb/_1186_/A1``, 1,276 ps)
+   * - Wire length
+     - 731,081 um
+     - 747,680 um
+   * - Overflow
+     - 0
+     - 0
+
+The same netlist and placement came out worse at global route. The tree
+differs (a faster trunk and other delay buffers), and so do the hold
+buffers and the global routes. The cause of the larger slew misses was not
+traced. The worst path runs from the cutter's window register through a BUFx3 that
+reads 208 ps into the strip buffer of lane 3's input. It was taken to
+detailed routing nonetheless, since the routed repair had closed a larger
+miss in ``top-route-5``.
 
 Not checked
 -----------

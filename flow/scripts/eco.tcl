@@ -139,9 +139,32 @@ if { [dict size $touched] == 0 } {
   exit
 }
 
-# Route every net that has lost its wires
+# Route again the nets that the detailed router left with violations. In
+# top-route-5 two window bits kept an M6 short against the sequencer's
+# abstract through every iteration of the full route.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if { $hold_only && [file exists $drc_report] } {
+  set report_file [open $drc_report]
+  set drc_nets 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report_file]] {
+    set net [$block findNet [string map {"\\" ""} $name]]
+    if { $net != "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]] } {
+      dict set touched [$net getName] $net
+      incr drc_nets
+    }
+  }
+  close $report_file
+  puts "ECO: $drc_nets nets with routing violations to route again"
+}
+
+# Route every net that has lost its wires, or every net
+# The detailed router, started on the routed top with 3,237 nets to route
+# again, counted 611,925 violations a fifth of the way through its first
+# pass (as on seq-route-3), so a repair of that size routes the level again
+# from the updated guides.
+set route_all [expr { [info exists ::env(FTC_ECO_ROUTE_ALL)] && $::env(FTC_ECO_ROUTE_ALL) }]
 foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL"
+  if { ![$net isSpecial] && ($route_all || [$net getWire] == "NULL")
     && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     dict set touched [$net getName] $net
   }

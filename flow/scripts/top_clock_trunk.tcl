@@ -230,9 +230,11 @@ foreach target $targets {
     [ord::dbu_to_microns $x] $index $number [ord::dbu_to_microns $target_y]]
 }
 
-# Route the trunk at double width and spacing. The kit's spacing table asks
-# for 0.072 um beside any wire wider than 0.033 um.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.072 M7 0.072}
+# Route the trunk wide. The width table of M6 and M7 allows 0.032, 0.16 um
+# and up, so double width (0.064 um) breaks M6.W.3 and M7.W.3 and the trunk
+# takes 0.16 um. The kit's spacing table asks for 0.072 um beside any wire
+# wider than 0.033 um.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 set rule [$block findNonDefaultRule clock_trunk]
 foreach net $trunk_nets {
   $net setNonDefaultRule $rule
@@ -368,12 +370,13 @@ dict for {region names} $region_registers {
 puts "Clock trunk: region trees (ps) [join [lmap {region latency} $region_latency \
   { format "%s %.1f" [string range $region 11 end] $latency }] {, }]"
 
-# Estimate the trunk at its double width: half the resistance of M7 and
-# 0.17 fF a micron. Estimated at the width of M7, the spine read about 40 ps
-# a span slower than on the global routes, so the east regions and the lane
-# pins came out up to 80 ps early after routing (top-route-5). This estimate
-# was within 5 ps of the global routes at the partition pins.
-set_wire_rc -clock -resistance 6.27e-3 -capacitance 0.170
+# Estimate the trunk at its routed width: a fifth of the resistance of M7
+# and 0.17 fF a micron. Estimated at the width of M7, the spine read about
+# 40 ps a span slower than on the global routes, so the east regions and the
+# lane pins came out up to 80 ps early after routing (top-route-5). At
+# 0.064 um the same form of estimate was within 5 ps of the global routes at
+# the partition pins (top-route-6 trials).
+set_wire_rc -clock -resistance 2.51e-3 -capacitance 0.170
 
 # Measure the partition pins and the mean arrival at each region's registers
 proc trunk_measure { targets region_latency } {

@@ -14,9 +14,10 @@ top-route:
 	$(call orfs,top,grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Repair the routed setup misses by SLVT swaps in bulk, on the routed database,
-# as on the sequencer, then the hold misses by the swaps listed in
-# eco_last_swaps.txt. Synthesis and placement map to LVT and RVT only, and the
-# swaps may take up to 15% of the cells, against the 32% limit.
+# as on the sequencer, then the slew and hold misses by buffers in a round of
+# their own, which routes the level again from the updated guides. Synthesis and placement map to
+# LVT and RVT only, and the swaps may take up to 15% of the cells, against the
+# 32% limit.
 TOP_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
   FTC_ECO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
@@ -24,12 +25,14 @@ top-eco:
 	$(call orfs,top,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_LATE_VT) \
 	  FTC_ECO_SLVT_SHARE=0.15)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps $(TOP_LATE_VT))
-	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_last $(TOP_LATE_VT) \
-	  FTC_ECO_SOURCE=5_4_eco FTC_ECO_STAGE=5_4_last FTC_ECO_SWAPS=$(CURDIR)/flow/top/eco_last_swaps.txt)
-	cp $(TOP_RESULTS)/5_4_last.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_hold $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_4_eco FTC_ECO_STAGE=5_5_hold FTC_ECO_HOLD_ONLY=1 FTC_ECO_HOLD_MARGIN=4 \
+	  FTC_ECO_ROUTE_ALL=1)
+	cp $(TOP_RESULTS)/5_5_hold.odb $(TOP_RESULTS)/5_route.odb
 
-# List the hold swaps again after a new route: launching flops of the hold
-# misses at FF go from LVT to RVT where their setup allows
+# List hold swaps in place of buffers, where a new route is not wanted: the
+# launching flops of the hold misses at FF go from LVT to RVT where their
+# setup allows (top-route-5 took the 95 swaps of eco_last_swaps.txt)
 top-hold-list:
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_4_hold_list $(TOP_LATE_VT))
 
