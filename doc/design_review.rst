@@ -300,8 +300,22 @@ bench under the signoff bench check, on the RTL of the landing commit.
        0.288, 0.416 and 0.544 um, so the DRC deck flags the trunk's vertical
        M6 and horizontal M7 pieces (M6.W.3, M7.W.3). The router and the
        flow's checks take the rule as given.
-     - The rule must take a width from the table (the minimum with double
-       spacing, or 0.16 um), and the trunk's wire estimate must then be
-       measured again on the global routes. Not done.
-     - run, fails (a listed miss): DRC of ``top-route-5`` (36 markers in
-       245 windows)
+     - The trunk takes 0.16 um at 0.072 um spacing, the next width that the
+       table allows, and its estimate takes a fifth of the resistance of M7.
+       That estimate put the lane pins 24 to 27 ps late against the global
+       routes and is not calibrated yet.
+     - run, passes: DRC of ``top-route-6`` (no marker in the 245 windows
+       that the deck drew); the DRC of ``top-route-5`` had 36
+   * - F6
+     - high
+     - The top's scan stitching follows each scan input through at most
+       eight buffers to a partition's scan pin. Timing-driven placement and
+       the north lanes' buffer pairs put more than that between
+       ``scan_in[6]``, ``scan_in[7]`` and lane 3, so both lane chains were
+       left off the top chains: their scan inputs fork into a top chain as
+       well, and their scan outputs drive nothing.
+     - The walk follows up to 64 buffers, and the stitching stops with an
+       error when a partition's scan input lies on no top chain.
+     - run, fails (a listed miss): ``make top-scan-chains`` on
+       ``top-route-6`` (18,876 of 22,968 scan flops on chains); the fix is
+       in the placement of the next run

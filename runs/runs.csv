@@ -53,3 +53,7 @@ top,cts,-105.4,,1.2,,,,top-route-6 (pairs)
 top,grt,-5.2,,6.9,0,,,top-route-6 (pairs)
 top,route,-74.9,-1411.8,-12.2,,2,,top-route-5
 top,eco,7.4,0.0,-12.2,,,,top-route-5
+top,cts,-99.9,,3.6,,,69250,top-route-6
+top,grt,-61.9,,7.3,0,,69611,top-route-6
+top,route,-82.6,-1509.0,-23.4,,2,,top-route-6
+top,eco,-9.6,,-29.3,,2,,top-route-6 (SLVT round; sign-off)

@@ -218,11 +218,122 @@ reads 208 ps into the strip buffer of lane 3's input. It was taken to
 detailed routing nonetheless, since the routed repair had closed a larger
 miss in ``top-route-5``.
 
+Detailed route and routed repair
+--------------------------------
+
+Detailed routing took 1 h 28 min at twelve threads (26.5 GB peak) and left
+two violations, both M6 shorts against the sequencer's abstract at its east
+edge (x = 210.26 um), as in ``top-route-5``: ``win_data[279]`` and
+``net9140``. The routed wire length is 662,583 um (``top-route-5``:
+647,773 um).
+
+The routed repair starts with the SLVT round. Timed on the routed wires in
+the flow, setup read -82.6 ps (TNS -1,509.0 ps) and hold -23.4 ps at FF. 413
+SLVT swaps took setup to +8.3 ps in the flow's timing.
+
+A partial ``signoff run`` (no DRC, no checks that need the bench) on the
+stage after the SLVT round gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - ``top-route-5`` (after its hold swaps)
+     - ``top-route-6`` (after its SLVT round)
+   * - Setup, worst
+     - met
+     - -9.6 ps at SS, ``rep_data[11]`` from the report buffer
+   * - Hold at FF
+     - -5.1 ps, 20 endpoints
+     - -29.3 ps, 484 endpoints (worst ``rep_ready`` into the report buffer)
+   * - Hold at SS and TT
+     - met
+     - -9.6 ps and -19.5 ps
+   * - Pins over the slew limit at SS
+     - 755 (worst 1.161 ns at ``u_lane3/win_data[186]``)
+     - 435 (worst 0.724 ns at ``u_apb/_1186_/A1``)
+   * - Mean clock arrival at the registers, SS
+     - 487.5 ps
+     - 412.6 ps
+   * - Clock skew among the top's registers
+     - 78.6 ps
+     - 111.1 ps
+   * - Port registers' arrival from the mean (limit 44.4 ps)
+     - 33.7 ps
+     - 58.9 ps at FF, 46 of 407 registers over (``clocks`` fails)
+   * - Routing
+     - 2 M6 shorts at the sequencer's edge
+     - 2 M6 shorts at the sequencer's edge
+
+The repeater pairs took the slew misses from 755 to 435 pins and the worst
+from 1.16 to 0.72 ns, but the new trunk broke two things that passed in
+``top-route-5``: the top's registers now spread over 111 ps, and the port
+registers (the segment stage, the history and the report buffer) lie up to
+58.9 ps from the mean, against 5% of the period. The worst hold misses
+follow that spread: ``rep_ready`` into the report buffer's credit register,
+and the segment stage and the history into the cutter's line registers.
+The trunk was balanced on an estimate that put the lane pins 24 to 27 ps
+late, and the trunk script balances each region's mean, not the port
+registers. The next run must calibrate the estimate at this width and hold
+the port registers to the mean.
+
+DRC and own checks
+------------------
+
+The DRC deck, run on its own on the same stage, drew the same 245 of the
+die's 1,225 windows as for ``top-route-5`` and found no marker outside the
+rules that stock blocks break too. The 36 width markers of the 0.064 um
+trunk are gone (design review F5).
+
+The own checks ran on the same stage with the partitions' final netlists
+and parasitics:
+
+.. code-block:: text
+
+   PASS  insertion: 499.8 ps at most, mean 437.7 ps, from clk, limit 595.0 ps
+   FAIL  skew: 140.4 ps over 22838 registers, above 100.0 ps
+   PASS  slvt: 413 of 38187 cells, 1.1% (L 15759, R 22015, SL 413), limit 32.0%
+   PASS  channels: 6 channels of at most 12.0 um
+   FAIL  chains: scan_in[6] forks after 0 flops, into u_lane3, u_seg_in/skid_q[0]$_DFF_P_; ...
+   FAIL  coverage: 18876 of 22968 scan flops on chains, 0 flops without scan
+
+Flat, the top's registers arrive at 359.4 to 470.5 ps (mean 412.6 ps), the
+lanes' at 457.4 to 490.0 ps on average and the sequencer's at 428.4 ps, so
+skew across levels is 140.4 ps (``top-route-5``: 78.6 ps). Taking the
+lanes' own insertion (200.7 ps mean), the lane pins are reached at about
+257 to 289 ps, later than both the trunk's estimate (238 to 256 ps) and
+the global routes (213 to 230 ps), the more so for the east lanes. The
+global router's estimate of a wide wire scales only its resistance, and
+sign-off's extraction does not follow it, so the trunk must be calibrated
+against extracted wires, not global routes.
+
+Lane 3's two scan chains are on no top chain (design review F6). The
+stitching follows each scan input through at most eight buffers, and
+placement had put more than that between ``scan_in[6]`` and lane 3 once the
+buffer pairs were added, so the stitching took both chains as free. The
+walk now goes up to 64 buffers, and the stitching stops with an error when
+a partition's scan input lies on no top chain. The sign-off run does not
+trace chains, and ``equiv`` compares with ``scan_en`` at 0, so only the
+own check saw it.
+
+Buffer round
+------------
+
+The buffer round after the swaps repairs slew first (115 buffers on 434
+nets, 9 cells resized) and then hold (617 endpoints, 1,265 buffers with a
+4 ps margin), and routes again. Its first run routed only the 3,237 nets on
+new or moved cells: the detailed router counted 611,925 violations a fifth
+of the way through its first pass, as it had on ``seq-route-3``, and the
+run was stopped. The round now routes every net again from the updated
+guides. Its second run was stopped by the kernel for memory sixteen minutes
+into the detailed route, beside the sign-off run above and the DRC deck. A
+third run was started on its own; its result is not part of this record.
+
 Not checked
 -----------
 
-No detailed route, extraction or sign-off run of this placement exists. The
-clock arrivals at the registers on the global routes were not measured, so
-skew across levels is not known for this run. Placement took 11 minutes and
-the tree 9 minutes, at four and five threads, and global routing with its
-repair 39 minutes, beside a detailed route of ``top-route-5``.
+No sign-off run exists of a stage after the buffer round. Flat timing and
+the scan shift run were not run on this level. The trunk's estimate at 0.16 um was
+not calibrated again. Placement of the second trial took 11 minutes; the
+tree took 9 minutes and global routing with its repair 33 minutes at eight
+threads.

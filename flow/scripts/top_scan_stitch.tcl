@@ -86,8 +86,10 @@ proc top_scan_place { block master name x y } {
 }
 
 # Follow a net forward through buffers to the partition pin it feeds
+# Timing-driven placement and the north lanes' buffer pairs put up to a dozen
+# buffers between a port and lane 3's scan_in, so the walk goes deep.
 proc top_scan_partition_pin { net } {
-  for { set depth 0 } { $net != "NULL" && $depth < 8 } { incr depth } {
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
     set next "NULL"
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -178,6 +180,20 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     dict set entry free 1
   }
   lappend chains $entry
+}
+
+# Stop on a partition chain that no top chain reached
+set claimed [lmap entry $chains { dict get $entry partition }]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if { [string match "scan_in*" [[$iterm getMTerm] getName]] && $name ni $claimed } {
+      error "top scan: $name lies on no top chain"
+    }
+  }
 }
 
 # Sort the top's scan flops by clock domain

@@ -16,15 +16,20 @@ each: only the checks that run the top testbench (bench, gate-level runs,
 coverage, mutants, power and IR drop) fail, on the workload rate. The
 sequencer (`seq-route-4`) meets setup and hold by 1.3 and 0.5 ps after SLVT
 swaps on 30% of its cells and three listed Vt swaps. The top
-(`top-route-5`) is routed to GDS on the final views of both partitions and
-merged with their layouts. In `signoff run` (without the DRC deck and the
-bench-dependent checks) it meets setup in every mode and corner after SLVT
-swaps on 1.4% of its cells, and misses hold at FF by 5.1 ps on 20
-endpoints, the slew limit on 755 pins (the window bits to the north lanes,
-design review F4) and `routing` on two shorts against the sequencer's
-abstract. Its skew across levels, flat, is 78.6 ps. The next top
-(`top-route-6`, to global route only) estimates the clock trunk at its
-routed width and buffers every north lane input. What is open is listed
+is routed to GDS on the final views of both partitions and merged with
+their layouts. Its best sign-off state is still `top-route-5`: in
+`signoff run` (without the DRC deck and the bench-dependent checks) it meets
+setup in every mode and corner after SLVT swaps on 1.4% of its cells, and
+misses hold at FF by 5.1 ps on 20 endpoints, the slew limit on 755 pins
+(the window bits to the north lanes, design review F4) and `routing` on two
+shorts against the sequencer's abstract, with a skew across levels of
+78.6 ps, flat. The next top, `top-route-6`, buffers every north lane input
+and routes the clock trunk at 0.16 um, a width that the DRC deck allows
+(design review F5). After its SLVT round it has 435 pins over the slew
+limit (worst 0.72 ns against 1.16), but its clock tree came out worse: the
+port registers miss the clock check (58.9 ps from the mean against 44.4),
+and hold at FF misses by 29.3 ps. Its buffer round for slew
+and hold was not routed to the end. What is open is listed
 below and in `signoff/pending`.
 
 ![Routed top, run top-route-5](runs/top-route-5.png)
@@ -175,12 +180,17 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   M7 near the clock trunk's root: the trunk's double-width rule (0.064 um)
   is not in those layers' width table. No full, recorded sign-off run of
   the top exists.
-- `top-route-6` is carried to global route only. Estimating the clock trunk
-  at its double width brought the partition pins within the 330 ps budget
-  (282.7 to 289.2 ps), and a strip and a channel buffer for each north lane
-  input took setup at global route from -38.9 to -5.2 ps and the pins over
-  the slew limit from 531 to 278. The rising nets still run mostly on M2
-  to M6 through the channels, so the slew limit is not met there either.
+- `top-route-6` is routed, on the placement of its second trial. The
+  trunk's estimate at 0.16 um put the lane pins 24 to 27 ps later than the
+  global routes did, and the trunk script balances each region's mean, so
+  after the SLVT round the top's registers spread over 111 ps, the port
+  registers lie up to 58.9 ps from the mean (`clocks` fails, limit 44.4 ps)
+  and hold misses by 29.3 ps at FF on 484 endpoints. The repeater pairs
+  took the slew misses to 435 pins (worst 0.72 ns). The buffer round that
+  follows the swaps (115 slew buffers, 1,265 hold buffers) could not be
+  routed incrementally: the detailed router counted 611,925 violations in
+  its first pass, as on the sequencer. It now routes the level again from
+  the updated guides, and that run was not finished.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
