@@ -301,9 +301,9 @@ bench under the signoff bench check, on the RTL of the landing commit.
        M6 and horizontal M7 pieces (M6.W.3, M7.W.3). The router and the
        flow's checks take the rule as given.
      - The trunk takes 0.16 um at 0.072 um spacing, the next width that the
-       table allows, and its estimate takes a fifth of the resistance of M7.
-       That estimate put the lane pins 24 to 27 ps late against the global
-       routes and is not calibrated yet.
+       table allows. Sign-off's extraction does not lower a wide wire's
+       resistance, so the trunk is estimated with M7's own RC, which keeps
+       the extracted pins' order and spacing (``top-route-6``).
      - run, passes: DRC of ``top-route-6`` (no marker in the 245 windows
        that the deck drew); the DRC of ``top-route-5`` had 36
    * - F6

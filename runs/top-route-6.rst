@@ -307,6 +307,49 @@ global router's estimate of a wide wire scales only its resistance, and
 sign-off's extraction does not follow it, so the trunk must be calibrated
 against extracted wires, not global routes.
 
+The pins were timed on sign-off's extracted wires of this stage, and the
+tree as built (before its repairs) on three estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner (ps)
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - ``u_seq``
+   * - Extracted, sign-off's SS parasitics
+     - 257.9
+     - 286.5
+     - 276.8
+     - 288.9
+     - 233.0
+   * - A fifth of M7's resistance, 0.170 fF/um (as balanced)
+     - 239.1
+     - 246.0
+     - 256.4
+     - 238.0
+     - 241.1
+   * - 9.0 ohm/um, 0.170 fF/um
+     - 290.8
+     - 313.6
+     - 315.2
+     - 316.0
+     - 263.0
+   * - M7's own RC (12.5 ohm/um, 0.147 fF/um)
+     - 303.3
+     - 330.9
+     - 328.8
+     - 335.6
+     - 267.2
+
+Only M7's own RC keeps the pins' order and spacing: it runs 34 to 52 ps
+slow at every pin, where the estimate that was used runs 8 ps slow at the
+sequencer and 51 ps fast at lane 3. The trunk script now estimates the
+trunk with M7's own RC again, as in ``top-route-5``, whose skew across
+levels passed.
+
 Lane 3's two scan chains are on no top chain (design review F6). The
 stitching follows each scan input through at most eight buffers, and
 placement had put more than that between ``scan_in[6]`` and lane 3 once the

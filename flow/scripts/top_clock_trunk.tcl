@@ -370,13 +370,13 @@ dict for {region names} $region_registers {
 puts "Clock trunk: region trees (ps) [join [lmap {region latency} $region_latency \
   { format "%s %.1f" [string range $region 11 end] $latency }] {, }]"
 
-# Estimate the trunk at its routed width: a fifth of the resistance of M7
-# and 0.17 fF a micron. Estimated at the width of M7, the spine read about
-# 40 ps a span slower than on the global routes, so the east regions and the
-# lane pins came out up to 80 ps early after routing (top-route-5). At
-# 0.064 um the same form of estimate was within 5 ps of the global routes at
-# the partition pins (top-route-6 trials).
-set_wire_rc -clock -resistance 2.51e-3 -capacitance 0.170
+# Estimate the trunk with the RC of M7 itself, because sign-off's extraction
+# does not lower a wide wire's resistance. Balanced on a fifth of M7's
+# resistance, as the global router scales it, the lane pins came out 19 to
+# 51 ps later than estimated once extracted, and skew across levels rose to
+# 140 ps (top-route-6). With M7's own RC the estimate runs 34 to 52 ps slow
+# at every pin, so the pins keep their order and spacing.
+set_wire_rc -clock -layer M7
 
 # Measure the partition pins and the mean arrival at each region's registers
 proc trunk_measure { targets region_latency } {
