@@ -277,6 +277,12 @@ late, and the trunk script balances each region's mean, not the port
 registers. The next run must calibrate the estimate at this width and hold
 the port registers to the mean.
 
+.. image:: top-route-6.png
+
+The routed top after its SLVT round. The vertical wires over the south
+lanes are the north lanes' inputs rising from the strip buffers to the
+channel buffers.
+
 DRC and own checks
 ------------------
 
