@@ -58,13 +58,13 @@ on the south edge.
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`); trunk 335.3 to 348.1 ps at the partition pins on the tree's estimate (budget 330 ps), 282.7 to 289.2 ps with the estimate of `top-route-6` | `top-route-5`, `top-route-6` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-5`: 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-6`: 499.8 ps at most, skew 140.4 ps (fails), with the partition pins at 233.0 to 288.9 ps extracted, against 237.7 to 256.4 ps on the trunk's estimate | `top-route-5`, `top-route-6` |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.2% routed | `lane-route-2`, `seq-route-4`, `top-route-5` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-5` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% | `lane-route-2`, `seq-route-4`, `top-route-5` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`) and 1.1% (`top-route-6`) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart (`top-route-5`); all 16 flushed in `make top-scan-shift` on `top-route-4`, not yet on `top-route-5` | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-5` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart (`top-route-5`); all 16 flushed in `make top-scan-shift` on `top-route-4`, not yet on `top-route-5`; on `top-route-6` lane 3's two chains are on no top chain (design review F6, fixed for the next placement) | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-5`, `top-route-6` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -178,19 +178,23 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   window registers by up to 147.8 ps, the same slow edges. The DRC deck,
   run on its own on 245 of 1,225 windows, found 36 width markers on M6 and
   M7 near the clock trunk's root: the trunk's double-width rule (0.064 um)
-  is not in those layers' width table. No full, recorded sign-off run of
-  the top exists.
-- `top-route-6` is routed, on the placement of its second trial. The
-  trunk's estimate at 0.16 um put the lane pins 24 to 27 ps later than the
-  global routes did, and the trunk script balances each region's mean, so
-  after the SLVT round the top's registers spread over 111 ps, the port
-  registers lie up to 58.9 ps from the mean (`clocks` fails, limit 44.4 ps)
-  and hold misses by 29.3 ps at FF on 484 endpoints. The repeater pairs
-  took the slew misses to 435 pins (worst 0.72 ns). The buffer round that
-  follows the swaps (115 slew buffers, 1,265 hold buffers) could not be
-  routed incrementally: the detailed router counted 611,925 violations in
-  its first pass, as on the sequencer. It now routes the level again from
-  the updated guides, and that run was not finished.
+  is not in those layers' width table (design review F5). No full,
+  recorded sign-off run of the top exists.
+- `top-route-6` is routed, on the placement of its second trial, with the
+  clock trunk at 0.16 um; the DRC deck finds nothing on it. Its trunk was
+  balanced on an estimate that followed the global routes, but sign-off's
+  extraction put the lane pins 19 to 51 ps later, so skew across levels is
+  140.4 ps flat, the port registers lie up to 58.9 ps from the mean
+  (`clocks` fails, limit 44.4 ps) and hold misses by 29.3 ps at FF on 484
+  endpoints after the SLVT round. The trunk script now estimates with M7's
+  own RC, which keeps the extracted pins' order. The repeater pairs took the
+  slew misses to 435 pins (worst 0.72 ns). Lane 3's two scan chains were
+  left off the top chains (design review F6); the stitching is fixed for
+  the next placement. The buffer round that follows the swaps (115 slew
+  buffers, 1,265 hold buffers) could not be routed incrementally: the
+  detailed router counted 611,925 violations in its first pass, as on the
+  sequencer. It now routes the level again from the updated guides, and
+  that run was not finished.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
