@@ -57,3 +57,6 @@ top,cts,-99.9,,3.6,,,69250,top-route-6
 top,grt,-61.9,,7.3,0,,69611,top-route-6
 top,route,-82.6,-1509.0,-23.4,,2,,top-route-6
 top,eco,-9.6,,-29.3,,2,,top-route-6 (SLVT round; sign-off)
+top,place,-51.7,-4109.1,,,,68447,top-route-7
+top,cts,-103.1,,3.7,,,,top-route-7
+top,grt,-34.6,,7.1,0,,,top-route-7
