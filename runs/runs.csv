@@ -60,3 +60,4 @@ top,eco,-9.6,,-29.3,,2,,top-route-6 (SLVT round; sign-off)
 top,place,-51.7,-4109.1,,,,68447,top-route-7
 top,cts,-103.1,,3.7,,,,top-route-7
 top,grt,-34.6,,7.1,0,,,top-route-7
+top,eco,-165.3,-2486.1,-1.3,,2,,top-route-6 (buffer round after the SLVT round; flow timing)

@@ -375,14 +375,32 @@ new or moved cells: the detailed router counted 611,925 violations a fifth
 of the way through its first pass, as it had on ``seq-route-3``, and the
 run was stopped. The round now routes every net again from the updated
 guides. Its second run was stopped by the kernel for memory sixteen minutes
-into the detailed route, beside the sign-off run above and the DRC deck. A
-third run was started on its own; its result is not part of this record.
+into the detailed route, beside the sign-off run above and the DRC deck.
+The third ran beside the placement of ``top-route-7`` and routed the level
+again in about 85 minutes at twelve threads (27.5 GB peak). It left the
+same two M6 shorts against the sequencer's abstract, on the same nets, so
+routing such a net again does not clear it. The flow's timing on its
+extracted wires:
+
+.. code-block:: text
+
+   ECO: after the repair
+   worst slack max -165.3
+   worst slack min -1.3
+   tns max -2486.1
+
+Hold went from -23.4 to -1.3 ps, but setup fell from +8.3 to -165.3 ps:
+the new routes and buffers undo what the SLVT round chose on the old ones.
+The buffer round must come before the SLVT round, or be followed by one,
+and neither order has been run. This stage has lane 3's scan fault, so no
+sign-off run was made on it.
 
 Not checked
 -----------
 
-No sign-off run exists of a stage after the buffer round. Flat timing and
-the scan shift run were not run on this level. The trunk's estimate at 0.16 um was
+No sign-off run exists of a stage after the buffer round, and its worst
+setup paths were not read. Flat timing and the scan shift run were not run
+on this level. The trunk's estimate at 0.16 um was
 not calibrated again. Placement of the second trial took 11 minutes; the
 tree took 9 minutes and global routing with its repair 33 minutes at eight
 threads.

@@ -28,8 +28,9 @@ and routes the clock trunk at 0.16 um, a width that the DRC deck allows
 (design review F5). After its SLVT round it has 435 pins over the slew
 limit (worst 0.72 ns against 1.16), but its clock tree came out worse: the
 port registers miss the clock check (58.9 ps from the mean against 44.4),
-and hold at FF misses by 29.3 ps. Its buffer round for slew
-and hold was not routed to the end. What is open is listed
+and hold at FF misses by 29.3 ps. `top-route-7`, placed again with
+the scan stitching and the trunk estimate fixed, is carried to global
+route. What is open is listed
 below and in `signoff/pending`.
 
 ![Routed top, run top-route-5](runs/top-route-5.png)
@@ -193,8 +194,12 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   the next placement. The buffer round that follows the swaps (115 slew
   buffers, 1,265 hold buffers) could not be routed incrementally: the
   detailed router counted 611,925 violations in its first pass, as on the
-  sequencer. It now routes the level again from the updated guides, and
-  that run was not finished.
+  sequencer. Routed again from the updated guides, it took hold from
+  -23.4 to -1.3 ps in the flow's timing but setup from +8.3 to -165.3 ps,
+  so the SLVT round must follow it; that order has not been run.
+- `top-route-7` places the top again with both fixes and is carried to
+  global route: the 16 chains hold 1,434 to 1,438 flops with lane 3 on
+  them, setup is -34.6 ps and 378 pins are over the slew limit there.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
