@@ -87,7 +87,7 @@ figure that involves them is an estimate.
 | `make top-place` | The top with the partitions as macros |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
 | `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt` |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` swaps up to 15% of the cells to SLVT on the routed database, then repairs slew and hold with buffers and routes the new nets and those with routing violations again; `make top-hold-list` lists hold swaps in place of buffers |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` swaps up to 15% of the cells to SLVT on the routed database, then repairs slew and hold with buffers and routes the level again from the updated guides (on `top-route-6` the new routes lost 165 ps of setup, so the order is to change); `make top-hold-list` lists hold swaps in place of buffers |
 | `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
