@@ -20,6 +20,11 @@ if { [info exists ::env(FTC_ECO_LEFS)] } {
 }
 set_propagated_clock [all_clocks]
 
+# Keep the flow's banned cells out of the repair
+# Without this the buffer round of top-route-6 used HB1xp67 as a wire
+# buffer, which drove 27 fF at 520 ps of slew into u_cfg (setup -140.8 ps).
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Time the routed wires at both corners
 # The extracted wires are written out and read back for each corner. Taken
 # straight from extraction they read hold 18 ps worse than sign-off did, and
@@ -73,6 +78,12 @@ if { [info exists ::env(FTC_ECO_SLVT_SHARE)] && !$hold_only } {
   # handful of pins up to 1.5% over it.
   if { $hold_only } {
     repair_design -slew_margin 10 -verbose
+  }
+
+  # Repair setup with sizes and buffers too, ahead of hold, when the round
+  # routes the level again anyway. Vt swaps alone come in a later round.
+  if { $hold_only && [info exists ::env(FTC_ECO_SETUP)] && $::env(FTC_ECO_SETUP) } {
+    repair_timing -setup -setup_margin 5 -verbose
   }
   set hold_margin [expr { [info exists ::env(FTC_ECO_HOLD_MARGIN)] ? $::env(FTC_ECO_HOLD_MARGIN) : 2 }]
   repair_timing -hold -hold_margin $hold_margin -verbose
