@@ -43,7 +43,7 @@ if [ $$status -ne 0 ] && grep -q '^FAIL' $(2); then echo "caught: $(3)"; \
 else echo "MISSED: $(3) was not reported as a failure (status $$status)"; exit 1; fi
 endef
 
-.PHONY: signoff checks four-state checks-bad-cases
+.PHONY: signoff checks four-state checks-bad-cases top-scan-bad-case
 .PHONY: $(CHECK_LEVELS:%=checks-%) $(CHECK_LEVELS:%=%-flat-timing) $(CHECK_LEVELS:%=%-clock-tree)
 .PHONY: $(CHECK_LEVELS:%=%-cells) $(CHECK_LEVELS:%=%-scan-chains) $(CHECK_LEVELS:%=%-scan-shift)
 
@@ -127,3 +127,10 @@ checks-bad-cases:
 	$(call expect_fail,$(call check_env,lane) FTC_NETLIST_LANE=$(CASES)/scan_broken_chain.v FTC_OUT=$(CASES_OUT)/scan_shift python3 scripts/scan_shift/run.py,$(CASES_OUT)/scan_shift_broken.log,scan shift through a broken chain)
 	$(call expect_fail,FLOW_HOME=$(FLOW_HOME) FTC_CASE=$(CASES)/four_state_core_reset_left_out.svh FTC_OUT=$(CASES_OUT)/four_state scripts/four_state/run.sh,$(CASES_OUT)/four_state_reset_left_out.log,four-state run without the core reset)
 	@echo "== checks-bad-cases: every bad case was caught"
+
+# Show that the top's scan stitching stops on a partition chain that no top
+# chain reaches, on the top's placed database
+top-scan-bad-case:
+	$(call expect_fail,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	  WORK_HOME=$(CHECKS_ROOT_top) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+	  run RUN_SCRIPT=$(CURDIR)/$(CASES)/top_scan_unclaimed.tcl RUN_LOG_NAME_STEM=case_scan_unclaimed,$(CASES_OUT)/top_scan_unclaimed.log,top scan stitching with lane 3 cut off its port)
