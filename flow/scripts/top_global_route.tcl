@@ -42,32 +42,5 @@ puts "Clock layers: M8 closed by an obstruction, so that M7 stays open above the
 # router applies the clock range to non-leaf clock nets only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock M6-M7
 
-# Take the global router's M6 capacity over each partition up to its
-# outline. The abstract's M6 obstruction stops about 1 um inside the
-# outline, so the gcells on that edge kept some M6 capacity, and the detailed
-# router left M6 jogs inside the obstruction there (two shorts at the
-# sequencer's east edge). Only the global router reads this, so the
-# partitions' supply pins on M6 keep their vias.
-set m6 [[[ord::get_db] getTech] findLayer M6]
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if { [$mterm getSigType] in {POWER GROUND} } {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if { [$shape getTechLayer] == $m6 } {
-          error "Clock layers: [$inst getName]/[$mterm getName] is on M6, under the closed outline"
-        }
-      }
-    }
-  }
-  set box [$inst getBBox]
-  set region [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-  set_global_routing_region_adjustment $region -layer M6 -adjustment 1.0
-  puts "Clock layers: no M6 capacity over [$inst getName] ($region)"
-}
+# Close M6 over the partitions up to their outlines, for both routers
+source $::env(FTC_SCRIPTS)/partition_obstructions.tcl
