@@ -8,7 +8,6 @@ set hold_only [expr { [info exists ::env(FTC_ECO_HOLD_ONLY)] && $::env(FTC_ECO_H
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
-source $::env(FTC_SCRIPTS)/partition_obstructions.tcl
 
 # Add the Vt flavours that the repair may swap to
 # The placed stages of a level hold only the flavours it was mapped with.

@@ -42,5 +42,3 @@ puts "Clock layers: M8 closed by an obstruction, so that M7 stays open above the
 # router applies the clock range to non-leaf clock nets only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock M6-M7
 
-# Close the partitions up to their outlines, for both routers
-source $::env(FTC_SCRIPTS)/partition_obstructions.tcl
