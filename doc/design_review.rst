@@ -317,5 +317,21 @@ bench under the signoff bench check, on the RTL of the landing commit.
      - The walk follows up to 64 buffers, and the stitching stops with an
        error when a partition's scan input lies on no top chain.
      - run, fails (a listed miss): ``make top-scan-chains`` on
-       ``top-route-6`` (18,876 of 22,968 scan flops on chains); the fix is
-       in the placement of the next run
+       ``top-route-6`` (18,876 of 22,968 scan flops on chains); on
+       ``top-route-7`` it passes (22,968 of 22,968), and
+       ``make top-scan-bad-case`` shows the stop on lane 3 cut off its port
+   * - F7
+     - high
+     - The partitions' abstracts close every metal layer only up to 1.08 um
+       inside the outline on the edges without pins (the east and north
+       edges, and the lane's west edge), where the partitions' supply straps
+       end. The top's global router gives the gcells over that strip some
+       capacity, and the detailed router drops top wires from M7 into it,
+       which leaves shorts against the obstruction and the straps.
+     - The partition views close each metal obstruction up to the outline
+       in the LEF, and stop on a signal pin that would lie under the box.
+       A box added to the masters at the top cleared M6 but failed
+       sign-off's ``macros`` check, since the layout's masters then differ
+       from the LEF.
+     - run, fails (a listed miss): ``routing`` on ``top-route-5`` to
+       ``top-route-7``; the new views are not rebuilt yet

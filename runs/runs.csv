@@ -61,3 +61,7 @@ top,place,-51.7,-4109.1,,,,68447,top-route-7
 top,cts,-103.1,,3.7,,,,top-route-7
 top,grt,-34.6,,7.1,0,,,top-route-7
 top,eco,-165.3,-2486.1,-1.3,,2,,top-route-6 (buffer round after the SLVT round; flow timing)
+top,grt,-94.6,,6.9,0,,,top-route-7 (global route again; no M6 capacity over the partitions)
+top,route,-53.7,-1049.5,-17.7,,2,,top-route-7
+top,eco,-172.6,-695.2,-18.9,,3,,top-route-7 (buffer round; level routed again; flow timing)
+top,eco,-31.5,,-7.7,,40277,,top-route-7 (buffer round then 228 SLVT and 10 RVT swaps; sign-off; routing markers from sign-off)
