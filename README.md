@@ -25,12 +25,17 @@ misses hold at FF by 5.1 ps on 20 endpoints, the slew limit on 755 pins
 shorts against the sequencer's abstract, with a skew across levels of
 78.6 ps, flat. The next top, `top-route-6`, buffers every north lane input
 and routes the clock trunk at 0.16 um, a width that the DRC deck allows
-(design review F5). After its SLVT round it has 435 pins over the slew
-limit (worst 0.72 ns against 1.16), but its clock tree came out worse: the
-port registers miss the clock check (58.9 ps from the mean against 44.4),
-and hold at FF misses by 29.3 ps. `top-route-7`, placed again with
-the scan stitching and the trunk estimate fixed, is carried to global
-route. What is open is listed
+(design review F5), but its clock tree came out worse (port registers
+58.9 ps from the mean, hold -29.3 ps at FF). `top-route-7`, placed again
+with the scan stitching and the trunk estimate fixed, is routed to GDS: in
+`signoff run` (partial, as above) after a buffer round, 228 SLVT swaps and
+10 listed hold swaps it misses setup by 31.5 ps and hold by 7.7 ps on one
+endpoint each, has 193 pins over the slew limit, and its port registers lie
+48.7 ps from the mean (limit 44.4). The buffer round routed every net again,
+and sign-off's checker finds over 40,000 routing markers on its layout where
+the router reported three, so that round is not used in `make top-eco`. The
+three shorts that remain stand in the strip between a partition's
+obstruction and its outline (design review F7). What is open is listed
 below and in `signoff/pending`.
 
 ![Routed top, run top-route-5](runs/top-route-5.png)
@@ -53,19 +58,19 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | met in `signoff run` in every mode, after 538 SLVT swaps (-74.9 ps routed before them); -147.8 ps in flat timing (into lane 3's window registers, design review F4) | `top-route-5` |
-| Hold at FF, top | 0 ps | -5.1 ps in `signoff run` in every mode (20 endpoints), after 95 listed RVT swaps (-12.3 ps on 103 endpoints before them) | `top-route-5` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | met in `signoff run` in every mode, after 538 SLVT swaps (-74.9 ps routed before them); -147.8 ps in flat timing (into lane 3's window registers, design review F4). `top-route-7`: -31.5 ps on one scan link into lane 1 in `signoff run`, -107.3 ps flat | `top-route-5`, `top-route-7` |
+| Hold at FF, top | 0 ps | -5.1 ps in `signoff run` in every mode (20 endpoints), after 95 listed RVT swaps (-12.3 ps on 103 endpoints before them). `top-route-7`: -7.7 ps on one scan link, after 10 listed swaps | `top-route-5`, `top-route-7` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-5`: 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-6`: 499.8 ps at most, skew 140.4 ps (fails), with the partition pins at 233.0 to 288.9 ps extracted, against 237.7 to 256.4 ps on the trunk's estimate | `top-route-5`, `top-route-6` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-5`: 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-6`: 499.8 ps at most, skew 140.4 ps (fails). `top-route-7`: 531.2 ps at most, 489.6 ps mean, skew 101.0 ps (fails by 1.0 ps) | `top-route-5`, `top-route-6`, `top-route-7` |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.2% routed | `lane-route-2`, `seq-route-4`, `top-route-5` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-5` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`) and 1.1% (`top-route-6`) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`), 1.1% (`top-route-6`) and 0.6% (`top-route-7`) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6`, `top-route-7` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart (`top-route-5`); all 16 flushed in `make top-scan-shift` on `top-route-4`, not yet on `top-route-5`; on `top-route-6` lane 3's two chains are on no top chain (design review F6, fixed for the next placement) | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-5`, `top-route-6` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains (`top-route-7`; lane 3's chains were off the top chains on `top-route-6`, design review F6); all 16 flushed in `make top-scan-shift` on `top-route-4` | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-7` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -87,7 +92,7 @@ figure that involves them is an estimate.
 | `make top-place` | The top with the partitions as macros |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
 | `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt` |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` swaps up to 15% of the cells to SLVT on the routed database, then repairs slew and hold with buffers and routes the level again from the updated guides (on `top-route-6` the new routes lost 165 ps of setup, so the order is to change); `make top-hold-list` lists hold swaps in place of buffers |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` swaps up to 15% of the cells to SLVT on the detailed route, then lists and applies LVT-to-RVT swaps for the hold misses, all without new wires; `make top-buffer-round` repairs with buffers and routes the level again (its layout failed sign-off's routing checker on `top-route-7`) |
 | `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
@@ -102,9 +107,10 @@ its own checks on each routed level. Each prints its figures and a PASS or
 FAIL line and exits non-zero on a failure; a missing file, an unread report,
 a crash or a time-out counts as a failure. `make checks-bad-cases` runs each
 check on a damaged input from `tests/cases/` and fails unless every check
-reports the damage. They have run on the routed lane, on the routed
-sequencer of `seq-route-4` and on the routed tops of `top-route-4` and
-`top-route-5`.
+reports the damage, and `make top-scan-bad-case` shows the top's scan
+stitching stop on a partition chain that no top chain reaches. They have
+run on the routed lane, on the routed sequencer of `seq-route-4` and on the
+routed tops of `top-route-4`, `top-route-5` and `top-route-7`.
 
 | Command | What it checks | Limit |
 |---|---|---|
@@ -181,32 +187,34 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   M7 near the clock trunk's root: the trunk's double-width rule (0.064 um)
   is not in those layers' width table (design review F5). No full,
   recorded sign-off run of the top exists.
-- `top-route-6` is routed, on the placement of its second trial, with the
-  clock trunk at 0.16 um; the DRC deck finds nothing on it. Its trunk was
-  balanced on an estimate that followed the global routes, but sign-off's
-  extraction put the lane pins 19 to 51 ps later, so skew across levels is
-  140.4 ps flat, the port registers lie up to 58.9 ps from the mean
-  (`clocks` fails, limit 44.4 ps) and hold misses by 29.3 ps at FF on 484
-  endpoints after the SLVT round. The trunk script now estimates with M7's
-  own RC, which keeps the extracted pins' order. The repeater pairs took the
-  slew misses to 435 pins (worst 0.72 ns). Lane 3's two scan chains were
-  left off the top chains (design review F6); the stitching is fixed for
-  the next placement. The buffer round that follows the swaps (115 slew
-  buffers, 1,265 hold buffers) could not be routed incrementally: the
-  detailed router counted 611,925 violations in its first pass, as on the
-  sequencer. Routed again from the updated guides, it took hold from
-  -23.4 to -1.3 ps in the flow's timing but setup from +8.3 to -165.3 ps,
-  so the SLVT round must follow it; that order has not been run.
-- `top-route-7` places the top again with both fixes and is carried to
-  global route: the 16 chains hold 1,434 to 1,438 flops with lane 3 on
-  them, setup is -34.6 ps and 378 pins are over the slew limit there.
+- `top-route-6` is routed with the clock trunk at 0.16 um, and the DRC
+  deck finds nothing on it. Its trunk was balanced on an estimate that
+  followed the global routes, while sign-off's extraction does not scale a
+  wide wire's resistance, so skew across levels was 140.4 ps flat and the
+  port registers missed the clock check. Lane 3's two scan chains were left
+  off the top chains (design review F6).
+- `top-route-7` places the top again with both fixes (trunk estimated with
+  M7's own RC, scan walk to 64 buffers, with a bad case that shows the
+  stitching stop on an unclaimed chain). After its routed repair, sign-off
+  finds one setup miss (-31.5 ps, a scan link that the buffer round gave
+  BUFx2 wire buffers sized on wire-load estimates), one hold miss (-7.7 ps),
+  193 slew pins (worst 0.71 ns), port registers 48.7 ps from the mean on 2
+  of 405 registers, skew across levels 101.0 ps flat, and all 16 chains with
+  every scan flop on them. Its buffer round routed every net again, and that
+  layout fails sign-off's routing checker (over 40,000 corner-spacing and
+  minimum-area markers, where the router reported three shorts) and its
+  GDS lacks 8 M2 shapes; the cause is not found, so `make top-eco` works
+  only by Vt swaps on the detailed route. The masters' M6 box that kept top
+  wires out of the partitions' edge strips fails the `macros` check; the
+  box now goes into the partition views' LEF (design review F7), which are
+  not rebuilt yet, so the top must be run again from the floorplan.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
 - Every own check has run on every routed level; at the top on
-  `top-route-5`, where flat timing misses setup into the north lanes'
-  window registers and hold by a few ps at FF. The scan shift run was not
-  repeated on `top-route-5`.
+  `top-route-7`, where flat timing misses setup by 107.3 ps (the scan link
+  into lane 1, and the history's clock-gate enables by up to 85.5 ps, which
+  the top's own sign-off run does not show) and hold by 7.7 ps at FF.
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
