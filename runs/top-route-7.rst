@@ -225,7 +225,23 @@ sign-off's checker finds corner-spacing and minimum-area markers on almost
 every layer, mostly in the segment region and the strip, and 8 M2 shapes
 are missing from the GDS. The detailed route of this run before the round
 was not checked by sign-off, but the same flow gave 2 shorts on
-``top-route-6``. The cause was not found in this run. Routing every net of
+``top-route-6``. The final DEF shows the difference: it holds 198,273
+wire segments and 513 patches, against 1,077,379 and 80,882 on
+``top-route-6``, and a net such as ``ack_toggle`` runs up M3 and jogs
+between M3 tracks every few microns through a pair of VIA23 with an M2
+piece of 36 to 180 nm, where ``top-route-6`` has plain M2 and M3 segments:
+
+.. code-block:: text
+
+   top-route-7:  + ROUTED M1 ( 78525 56655 ) VIA12 VIA23 ( * 55539 ) VIA23 ( 78543 * ) VIA12
+                 NEW M3 ( 78525 56655 ) ( * 66735 ) VIA23 ( 78597 * ) VIA23 ( * 71235 ) VIA23 ...
+   top-route-6:  + ROUTED M2 ( 78201 88065 ) ( 78489 * )
+                 NEW M2 ( 78201 61245 ) ( 78381 * )
+                 NEW M3 ( 78525 56655 ) ( * 56745 ) ...
+
+Such jogs leave M2 pieces below the minimum area and corners closer than
+the corner spacing, which matches the markers. Why the round's router wrote them, and why its own
+check passed them, was not found in this run. Routing every net of
 the top again from the updated guides is therefore not used as the routed
 repair until it is understood; the SLVT round and listed swaps on the
 detailed route itself are the other branch below.

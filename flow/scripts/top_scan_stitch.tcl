@@ -51,10 +51,21 @@ proc top_scan_order { flops stripe } {
 }
 
 # A chain may not end on the first stage of a data or reset synchronizer, nor
-# on a flop whose output is already a port
+# on a flop whose output is already a port, nor on a flop behind a clock
+# gate. The last flop of a chain is a port register, and in top-route-7 the
+# gated history flops at the ends of chains 1 to 3 and 5 to 7 were clocked up
+# to 48.7 ps after the port registers' mean (limit 44.4 ps).
 proc top_scan_can_end { inst } {
   if { [regexp {meta_q|_sync/|_reset[a-z_]*/stage_q\\\[0\\\]} [$inst getName]] } {
     return 0
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net != "NULL" } {
+    foreach iterm [$clock_net getITerms] {
+      if { [$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        return 0
+      }
+    }
   }
   set net [[$inst findITerm QN] getNet]
   return [expr { $net != "NULL" && [llength [$net getBTerms]] == 0 }]
