@@ -246,6 +246,13 @@ the top again from the updated guides is therefore not used as the routed
 repair until it is understood; the SLVT round and listed swaps on the
 detailed route itself are the other branch below.
 
+The register over the port limit, ``u_history/g_slot[6].g_byte[7].byte_q[4]``,
+is the last flop of scan chain 3, so ``scan_out[3]`` makes it a port
+register, and the history's flops sit behind per-byte clock gates, later
+than the rest. Six of the sixteen chains end on such flops. The stitching
+now ends no chain on a gated flop (583 of the top's 6,612 flops remain
+candidates); that takes effect at the next placement.
+
 Own checks on the same stage (``make top-flat-timing top-clock-tree
 top-cells top-scan-chains``):
 
