@@ -65,3 +65,4 @@ top,grt,-94.6,,6.9,0,,,top-route-7 (global route again; no M6 capacity over the 
 top,route,-53.7,-1049.5,-17.7,,2,,top-route-7
 top,eco,-172.6,-695.2,-18.9,,3,,top-route-7 (buffer round; level routed again; flow timing)
 top,eco,-31.5,,-7.7,,40277,,top-route-7 (buffer round then 228 SLVT and 10 RVT swaps; sign-off; routing markers from sign-off)
+top,eco,-3.0,,-15.4,,2,,top-route-7 (477 SLVT and 364 RVT swaps on the detailed route; sign-off)

@@ -274,11 +274,61 @@ top's at 430.3 to 531.2 ps (mean 479.0 ps), so skew across levels is
 ``scan_in[2]`` link misses by 107.3 ps (31.5 ps in sign-off, which times
 the lane by its view) and the history's clock-gate enables by up to
 85.5 ps, which sign-off's run at the top does not show. Those enable paths
-were not analysed in this run. The scan shift run was still running when
-this record was written.
+were not analysed in this run.
+
+Sign-off of the swap branch
+---------------------------
+
+The second branch repairs the detailed route itself, without the buffer
+round: 477 SLVT swaps (1.2% of 39,081 logic cells) took setup from -53.7 to
++5.5 ps in the flow, and 364 listed LVT-to-RVT swaps took hold from -17.7
+to -15.4 ps (two paths had no cell to swap). This is what ``make top-eco``
+now does. The same partial ``signoff run``:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, crossings, grid, equiv, rtl, parasitics, corners,
+         exceptions, constrained, sdc, and macros and lvs but for their stale pending rows
+   OPEN  slack        setup -3.0 ps (rep_ready into u_report_buf, 2 endpoints), hold -15.4 ps at FF (151)
+   OPEN  electrical   428 pins over the slew limit at SS, worst u_lane1/scan_in[0] 0.77 ns
+   OPEN  clocks       1 of 405 port registers over, 48.7 ps from the mean at SS
+   OPEN  routing      2 M6 shorts (net9239 at the sequencer, lane_riser_259_net at lane 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Buffer-round branch
+     - Swap branch
+   * - Setup, SS
+     - -31.5 ps, 1 endpoint
+     - -3.0 ps, 2 endpoints
+   * - Hold, FF
+     - -7.7 ps, 1 endpoint
+     - -15.4 ps, 151 endpoints
+   * - Pins over the slew limit, SS
+     - 193
+     - 428
+   * - Routing
+     - over 40,000 markers
+     - 2 shorts
+   * - ``macros``, ``lvs``
+     - fail
+     - pass
+
+The swap branch is the clean layout, and its misses are the ones that the
+buffer round would mend if its routing were sound: hold in the history's
+paths into the cutter and slew on the long channel nets. The two shorts are
+the edge-strip fault of design review F7, which the rebuilt views address.
 
 Not checked
 -----------
 
-Placement took 15 minutes at four threads and the tree with global routing
-48 minutes at six, both beside the buffer round of ``top-route-6``.
+The DRC deck was not run on either branch; on ``top-route-6`` it found
+nothing. The own checks were run on the buffer-round branch; on the swap
+branch they were still running when this record was written. The scan
+shift run flushed all 16 chains of the buffer-round branch's netlist
+(``scan_shift: ftc_top PASS, 16 chains flushed``); the swap branch has the
+same scan connections, but the run was not repeated on it. Placement took 15 minutes at four
+threads and the tree with global routing 48 minutes at six, both beside the
+buffer round of ``top-route-6``.

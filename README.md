@@ -27,15 +27,16 @@ shorts against the sequencer's abstract, with a skew across levels of
 and routes the clock trunk at 0.16 um, a width that the DRC deck allows
 (design review F5), but its clock tree came out worse (port registers
 58.9 ps from the mean, hold -29.3 ps at FF). `top-route-7`, placed again
-with the scan stitching and the trunk estimate fixed, is routed to GDS: in
-`signoff run` (partial, as above) after a buffer round, 228 SLVT swaps and
-10 listed hold swaps it misses setup by 31.5 ps and hold by 7.7 ps on one
-endpoint each, has 193 pins over the slew limit, and its port registers lie
-48.7 ps from the mean (limit 44.4). The buffer round routed every net again,
-and sign-off's checker finds over 40,000 routing markers on its layout where
-the router reported three, so that round is not used in `make top-eco`. The
-three shorts that remain stand in the strip between a partition's
-obstruction and its outline (design review F7). What is open is listed
+with the scan stitching and the trunk estimate fixed, is routed to GDS and
+repaired by Vt swaps alone (`make top-eco`): in `signoff run` (partial, as
+above) `macros`, `lvs` and 13 other checks pass, and it misses setup by
+3.0 ps on 2 endpoints, hold at FF by 15.4 ps on 151, the slew limit on 428
+pins, the port-register clock limit on one register (48.7 ps against 44.4)
+and `routing` on two M6 shorts in the strip between a partition's
+obstruction and its outline (design review F7). A branch that first
+repaired with buffers and routed every net again mended most hold and slew
+misses, but sign-off's checker found over 40,000 routing markers on its
+layout, so it is not used. What is open is listed
 below and in `signoff/pending`.
 
 ![Routed top, run top-route-5](runs/top-route-5.png)
@@ -58,8 +59,8 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | met in `signoff run` in every mode, after 538 SLVT swaps (-74.9 ps routed before them); -147.8 ps in flat timing (into lane 3's window registers, design review F4). `top-route-7`: -31.5 ps on one scan link into lane 1 in `signoff run`, -107.3 ps flat | `top-route-5`, `top-route-7` |
-| Hold at FF, top | 0 ps | -5.1 ps in `signoff run` in every mode (20 endpoints), after 95 listed RVT swaps (-12.3 ps on 103 endpoints before them). `top-route-7`: -7.7 ps on one scan link, after 10 listed swaps | `top-route-5`, `top-route-7` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-5`: met in `signoff run` in every mode, after 538 SLVT swaps; -147.8 ps in flat timing (into lane 3's window registers, design review F4). `top-route-7`: -3.0 ps on 2 endpoints in `signoff run` after 477 SLVT swaps (-53.7 ps routed before them) | `top-route-5`, `top-route-7` |
+| Hold at FF, top | 0 ps | `top-route-5`: -5.1 ps in `signoff run` (20 endpoints), after 95 listed RVT swaps. `top-route-7`: -15.4 ps on 151 endpoints after 364 listed RVT swaps (-17.7 ps routed before them) | `top-route-5`, `top-route-7` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
@@ -67,10 +68,10 @@ on the south edge.
 | Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-5`: 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-6`: 499.8 ps at most, skew 140.4 ps (fails). `top-route-7`: 531.2 ps at most, 489.6 ps mean, skew 101.0 ps (fails by 1.0 ps) | `top-route-5`, `top-route-6`, `top-route-7` |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.2% routed | `lane-route-2`, `seq-route-4`, `top-route-5` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-5` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`), 1.1% (`top-route-6`) and 0.6% (`top-route-7`) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6`, `top-route-7` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`), 1.1% (`top-route-6`) and 1.2% (`top-route-7`, 477 of 39,081 cells) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6`, `top-route-7` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains (`top-route-7`; lane 3's chains were off the top chains on `top-route-6`, design review F6); all 16 flushed in `make top-scan-shift` on `top-route-4` | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-7` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains (`top-route-7`; lane 3's chains were off the top chains on `top-route-6`, design review F6); all 16 flushed in `make top-scan-shift` on `top-route-4` and on `top-route-7` (buffer-round branch) | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-7` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -195,19 +196,23 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   off the top chains (design review F6).
 - `top-route-7` places the top again with both fixes (trunk estimated with
   M7's own RC, scan walk to 64 buffers, with a bad case that shows the
-  stitching stop on an unclaimed chain). After its routed repair, sign-off
-  finds one setup miss (-31.5 ps, a scan link that the buffer round gave
-  BUFx2 wire buffers sized on wire-load estimates), one hold miss (-7.7 ps),
-  193 slew pins (worst 0.71 ns), port registers 48.7 ps from the mean on 2
-  of 405 registers, skew across levels 101.0 ps flat, and all 16 chains with
-  every scan flop on them. Its buffer round routed every net again, and that
-  layout fails sign-off's routing checker (over 40,000 corner-spacing and
-  minimum-area markers, where the router reported three shorts) and its
-  GDS lacks 8 M2 shapes; the cause is not found, so `make top-eco` works
-  only by Vt swaps on the detailed route. The masters' M6 box that kept top
-  wires out of the partitions' edge strips fails the `macros` check; the
-  box now goes into the partition views' LEF (design review F7), which are
-  not rebuilt yet, so the top must be run again from the floorplan.
+  stitching stop on an unclaimed chain). Repaired by Vt swaps on its
+  detailed route, it misses hold at FF by 15.4 ps on 151 endpoints (history
+  into the cutter's line registers), setup by 3.0 ps, the slew limit on 428
+  pins (worst 0.77 ns), the port-register clock limit on one gated history
+  flop that ends scan chain 3 (the stitching now ends no chain on a gated
+  flop), and `routing` on two M6 shorts in the partitions' edge strips. A
+  buffer round on the same route (slew, setup and hold buffers, every net
+  routed again) mended most of the hold and slew misses, but the detailed
+  router wrote wires that jog between M3 tracks through VIA23 pairs, and
+  sign-off's checker found over 40,000 corner-spacing and minimum-area
+  markers and 8 M2 shapes missing from the GDS, although the router's own
+  check reported three shorts. The cause is not found, so that round is a
+  target of its own (`make top-buffer-round`) and not part of `top-eco`.
+  The box on the masters' M6 that kept top wires out of the edge strips
+  fails the `macros` check; the box now goes into the partition views' LEF
+  (design review F7). Those views are not rebuilt yet, so the top must be
+  run again from the floorplan.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
