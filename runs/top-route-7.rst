@@ -6,6 +6,10 @@ netlist, same partition views, the lane input buffer pairs of
 ``top-route-6``) with two fixes from ``top-route-6``, and is carried to
 GDS with the routed repair in its new order.
 
+.. image:: top-route-7.png
+
+The routed top of the swap branch.
+
 Fixes
 -----
 

@@ -39,11 +39,11 @@ misses, but sign-off's checker found over 40,000 routing markers on its
 layout, so it is not used. What is open is listed
 below and in `signoff/pending`.
 
-![Routed top, run top-route-5](runs/top-route-5.png)
+![Routed top, run top-route-7](runs/top-route-7.png)
 
-The routed top (run `top-route-5`): the sequencer in the west column, the
-four lanes in a 2x2 block in the east, and the strip below them. The top's
-M7 wires cross the south lanes north to south.
+The routed top (run `top-route-7`, swap branch): the sequencer in the west
+column, the four lanes in a 2x2 block in the east, and the strip below
+them. The top's M7 wires cross the south lanes north to south.
 
 ![Routed lane, run lane-route-2](runs/lane-route-2.png)
 
