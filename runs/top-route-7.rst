@@ -328,9 +328,19 @@ the edge-strip fault of design review F7, which the rebuilt views address.
 Not checked
 -----------
 
+Flat timing of the swap branch (``make top-flat-timing``):
+
+.. code-block:: text
+
+   FAIL  setup/func/slow: WNS -89.4 ps, TNS -1027.3 ps   (scan_in[2] link into lane 1 -89.4,
+                                                          lane 2 window -56.7, history clock-gate enables -46.1)
+   FAIL  hold/func/fast: WNS -15.4 ps, TNS -570.7 ps
+   PASS  setup/shift/slow: WNS 715.7 ps     PASS  hold/shift/fast: WNS 0.5 ps
+
 The DRC deck was not run on either branch; on ``top-route-6`` it found
-nothing. The own checks were run on the buffer-round branch; on the swap
-branch they were still running when this record was written. The scan
+nothing. The other own checks of the swap branch (bist mode, clock tree,
+cells, chains, scan shift) were still running when this record was
+written. The scan
 shift run flushed all 16 chains of the buffer-round branch's netlist
 (``scan_shift: ftc_top PASS, 16 chains flushed``); the swap branch has the
 same scan connections, but the run was not repeated on it. Placement took 15 minutes at four
