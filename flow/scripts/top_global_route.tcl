@@ -27,6 +27,28 @@ foreach net [$block getNets] {
 }
 puts "Clock layers: double spacing taken off $relaxed tree nets"
 
+# Route the lane risers over the south lanes on M7
+# Each riser net runs from the strip below a south lane straight north to the
+# repeater under a north lane's pin. Routed as signals, 537 of the 938 risers
+# went round through the channels on M3 and M5 (over 200 um instead of 94 um,
+# up to 0.52 ns of slew at the repeater on top-route-7), although M7 over the
+# south lanes carried only 74 nets. Marked as clock nets, they take the clock
+# range below, and the repair hook marks them as signals again.
+set risers 0
+foreach inst [$block getInsts] {
+  if { [string match lane_riser_* [$inst getName]] } {
+    set net [[$inst findITerm Y] getNet]
+    if { $net != "NULL" } {
+      $net setSigType CLOCK
+      incr risers
+    }
+  }
+}
+if { $risers == 0 } {
+  error "Clock layers: no lane riser found"
+}
+puts "Clock layers: $risers lane riser nets routed in the clock range"
+
 # Give the global router M8 as well, closed by an obstruction over the die.
 # With M7 as its top layer, the router takes M7 above a partition for a layer
 # blocked above and below and gives it no capacity there, so every net to a
@@ -38,7 +60,7 @@ set m8 [[[ord::get_db] getTech] findLayer M8]
 odb::dbObstruction_create $block $m8 [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 puts "Clock layers: M8 closed by an obstruction, so that M7 stays open above the partitions"
 
-# Route the trunk on M6 and M7, as the estimate after the tree assumed. The
-# router applies the clock range to non-leaf clock nets only.
+# Route the trunk and the risers on M6 and M7, as the estimate after the tree
+# assumed. The router applies the clock range to non-leaf clock nets only.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock M6-M7
 

@@ -21,3 +21,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# Mark the lane risers as signals again
+set risers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match lane_riser_* [$inst getName]] } {
+    set net [[$inst findITerm Y] getNet]
+    if { $net != "NULL" && [$net getSigType] == "CLOCK" } {
+      $net setSigType SIGNAL
+      incr risers
+    }
+  }
+}
+puts "Repair: $risers lane riser nets marked as signals again"

@@ -295,6 +295,46 @@ foreach item $entry_order {
   incr first $count
 }
 
+# Give every group a flop that may end its chain
+# A group cut from the history alone holds only gated flops. It trades its
+# flop nearest the donor for the eligible flop nearest its scan_out from a
+# group that keeps another one, so the lengths stay as they are.
+foreach entry $chains {
+  set chain [dict get $entry chain]
+  set group [dict get $groups $chain]
+  if { [llength $group] == 0 || [llength [lmap inst $group { expr { [top_scan_can_end $inst] ? $inst : [continue] } }]] > 0 } {
+    continue
+  }
+  lassign [top_scan_point [dict get $entry scan_out]] out_x out_y
+  set donor "NULL"
+  set best 0
+  foreach other [dict keys $groups] {
+    if { $other == $chain } {
+      continue
+    }
+    set eligible [lmap inst [dict get $groups $other] { expr { [top_scan_can_end $inst] ? $inst : [continue] } }]
+    if { [llength $eligible] < 2 } {
+      continue
+    }
+    foreach inst $eligible {
+      lassign [top_scan_center $inst] x y
+      set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
+      if { $donor == "NULL" || $distance < $best } {
+        set donor $inst
+        set donor_group $other
+        set best $distance
+      }
+    }
+  }
+  if { $donor == "NULL" } {
+    error "top scan: no flop of any group may end chain $chain"
+  }
+  set given [top_scan_nearest $group [top_scan_center $donor] 0]
+  dict set groups $chain [concat [lsearch -all -inline -exact -not $group $given] [list $donor]]
+  dict set groups $donor_group [concat [lsearch -all -inline -exact -not [dict get $groups $donor_group] $donor] [list $given]]
+  puts "Top scan: chain $chain takes [$donor getName] from chain $donor_group to end on, for [$given getName]"
+}
+
 # Stitch each chain
 set report_lines {}
 set lengths {}

@@ -97,3 +97,16 @@ if { ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE] } {
   # Flow only, because sign-off holds scan_en by case analysis
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
+
+# Tighten the repair where routing is known to cost more
+# Buffers driving 20 to 50 of the cutter's mux inputs reached 0.36 to 0.40 ns
+# of slew once routed, against 0.24 ns estimated at placement (top-route-7),
+# so the flow splits such nets. The cutter's select tree sits behind its own
+# clock gate and lands 60 to 75 ps after the history's byte trees. Paths from
+# the history into the line registers met hold by 7 ps on the global routes
+# and missed by up to 15.4 ps at FF once extracted (151 endpoints), so the flow
+# repairs them with 22 ps more. Sign-off keeps the common limits.
+if { ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE] } {
+  set_max_fanout 16 [current_design]
+  set_clock_uncertainty -hold 30 [get_pins u_cutter/line*_q*/CLK]
+}
