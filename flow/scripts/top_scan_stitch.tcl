@@ -96,45 +96,25 @@ proc top_scan_place { block master name x y } {
   return $inst
 }
 
-# Follow a net forward through buffers to the partition scan input it feeds
+# Follow a net forward through buffers to the partition pin it feeds
 # Timing-driven placement and the north lanes' buffer pairs put up to a dozen
-# buffers between a port and lane 3's scan_in, so the walk goes deep. On a
-# stitched database it also passes the entry flop ahead of the partition.
+# buffers between a port and lane 3's scan_in, so the walk goes deep.
 proc top_scan_partition_pin { net } {
-  set queue [list [list $net 0]]
-  set visited 0
-  while { [llength $queue] > 0 && $visited < 256 } {
-    set queue [lassign $queue item]
-    lassign $item net flops
-    incr visited
+  for { set depth 0 } { $net != "NULL" && $depth < 64 } { incr depth } {
+    set next "NULL"
     foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
       if { ![$iterm isInputSignal] } {
         continue
       }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if { [$master isBlock] } {
-        if { [string match scan_in* $pin] } {
-          return $iterm
-        }
-        continue
+      if { [[$inst getMaster] isBlock] } {
+        return $iterm
       }
-
-      # Pass buffers, and the one entry flop that registers a port ahead of a partition
-      if { [string match BUF* [$master getName]] } {
+      if { [string match BUF* [[$inst getMaster] getName]] } {
         set next [[$inst findITerm Y] getNet]
-        set next_flops $flops
-      } elseif { $flops == 0 && $pin eq "SI" && [string match SDFH* [$master getName]] } {
-        set next [[$inst findITerm QN] getNet]
-        set next_flops 1
-      } else {
-        continue
-      }
-      if { $next != "NULL" } {
-        lappend queue [list $next $next_flops]
       }
     }
+    set net $next
   }
   return "NULL"
 }
@@ -315,57 +295,44 @@ foreach item $entry_order {
   incr first $count
 }
 
-# Give every group the flops that may end or enter its chain
-# A group cut from the history alone holds only gated flops. A chain needs
-# one such flop at its end, and a partition chain one more ahead of the
-# partition. A group short of them trades its flop nearest the donor for the
-# eligible flop nearest its scan_out from a group that can spare one, so the
-# lengths stay as they are.
-proc top_scan_eligible { flops } {
-  return [lmap inst $flops { expr { [top_scan_can_end $inst] ? $inst : [continue] } }]
-}
-set needed [dict create]
-foreach entry $chains {
-  dict set needed [dict get $entry chain] [expr { [dict exists $entry free] ? 1 : 2 }]
-}
+# Give every group a flop that may end its chain
+# A group cut from the history alone holds only gated flops. It trades its
+# flop nearest the donor for the eligible flop nearest its scan_out from a
+# group that keeps another one, so the lengths stay as they are.
 foreach entry $chains {
   set chain [dict get $entry chain]
-  lassign [top_scan_point [dict get $entry scan_out]] out_x out_y
-  while { [llength [dict get $groups $chain]] > 0
-          && [llength [top_scan_eligible [dict get $groups $chain]]] < [dict get $needed $chain] } {
-    set group [dict get $groups $chain]
-    set donor "NULL"
-    set best 0
-    foreach other [dict keys $groups] {
-      if { $other == $chain } {
-        continue
-      }
-      set eligible [top_scan_eligible [dict get $groups $other]]
-      if { [llength $eligible] <= [dict get $needed $other] } {
-        continue
-      }
-      foreach inst $eligible {
-        lassign [top_scan_center $inst] x y
-        set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
-        if { $donor == "NULL" || $distance < $best } {
-          set donor $inst
-          set donor_group $other
-          set best $distance
-        }
-      }
-    }
-    if { $donor == "NULL" } {
-      error "top scan: no group can spare a flop that may end or enter chain $chain"
-    }
-    set given [top_scan_nearest [lmap inst $group { expr { [top_scan_can_end $inst] ? [continue] : $inst } }] \
-      [top_scan_center $donor] 0]
-    if { $given == "NULL" } {
-      error "top scan: chain $chain has no gated flop to give for [$donor getName]"
-    }
-    dict set groups $chain [concat [lsearch -all -inline -exact -not $group $given] [list $donor]]
-    dict set groups $donor_group [concat [lsearch -all -inline -exact -not [dict get $groups $donor_group] $donor] [list $given]]
-    puts "Top scan: chain $chain takes [$donor getName] from chain $donor_group, for [$given getName]"
+  set group [dict get $groups $chain]
+  if { [llength $group] == 0 || [llength [lmap inst $group { expr { [top_scan_can_end $inst] ? $inst : [continue] } }]] > 0 } {
+    continue
   }
+  lassign [top_scan_point [dict get $entry scan_out]] out_x out_y
+  set donor "NULL"
+  set best 0
+  foreach other [dict keys $groups] {
+    if { $other == $chain } {
+      continue
+    }
+    set eligible [lmap inst [dict get $groups $other] { expr { [top_scan_can_end $inst] ? $inst : [continue] } }]
+    if { [llength $eligible] < 2 } {
+      continue
+    }
+    foreach inst $eligible {
+      lassign [top_scan_center $inst] x y
+      set distance [expr { abs($x - $out_x) + abs($y - $out_y) }]
+      if { $donor == "NULL" || $distance < $best } {
+        set donor $inst
+        set donor_group $other
+        set best $distance
+      }
+    }
+  }
+  if { $donor == "NULL" } {
+    error "top scan: no flop of any group may end chain $chain"
+  }
+  set given [top_scan_nearest $group [top_scan_center $donor] 0]
+  dict set groups $chain [concat [lsearch -all -inline -exact -not $group $given] [list $donor]]
+  dict set groups $donor_group [concat [lsearch -all -inline -exact -not [dict get $groups $donor_group] $donor] [list $given]]
+  puts "Top scan: chain $chain takes [$donor getName] from chain $donor_group to end on, for [$given getName]"
 }
 
 # Stitch each chain
@@ -387,35 +354,6 @@ foreach entry $chains {
       error "top scan: no flop of chain $chain may end it"
     }
     set ordered [concat [lsearch -all -inline -exact -not $ordered $tail] [list $tail]]
-  }
-
-  # Register a partition's scan input beside its port
-  # Driven straight from the port, the link into lane 3 missed setup by 92 ps
-  # after the tree (top-route-8), since the tester takes 30% of the cycle and
-  # the lane's own path to its first flop follows a wire across the die. The
-  # chain's flop nearest the port that could end a chain, so not gated, now
-  # takes the port and drives the partition's scan input.
-  set entry_flop "NULL"
-  if { ![dict exists $entry free] && [llength $ordered] > 1 } {
-    set scan_in [dict get $entry scan_in]
-    set entry_flop [top_scan_nearest [lrange $ordered 0 end-1] [top_scan_point $scan_in] 1]
-  }
-  if { $entry_flop != "NULL" } {
-    set ordered [lsearch -all -inline -exact -not $ordered $entry_flop]
-    set port_net [$scan_in getNet]
-    set entry_net [[$entry_flop findITerm QN] getNet]
-    if { $entry_net == "NULL" } {
-      set entry_net [odb::dbNet_create $block [$entry_flop getName]_scan]
-      [$entry_flop findITerm QN] connect $entry_net
-    }
-    foreach iterm [$port_net getITerms] {
-      $iterm disconnect
-      $iterm connect $entry_net
-    }
-    set si [$entry_flop findITerm SI]
-    $si disconnect
-    $si connect $port_net
-    puts "Top scan: chain $chain enters [dict get $entry partition] through [$entry_flop getName]"
   }
 
   # Buffer a free scan_in into the chain
@@ -477,13 +415,12 @@ foreach entry $chains {
   [$out_buffer findITerm A] connect $link
   [$out_buffer findITerm Y] connect $out_net
 
-  set top_count [expr { [llength $ordered] + ($entry_flop != "NULL") }]
-  set length [expr { [dict get $entry length] + $top_count }]
+  set length [expr { [dict get $entry length] + [llength $ordered] }]
   lappend lengths $length
   set through [expr { [dict get $entry partition] == "" ? "no partition" : [dict get $entry partition] }]
   set tail_name [expr { [llength $ordered] ? [[lindex $ordered end] getName] : $through }]
   set line [format "chain %2d: %5d flops, %4d in %s and %4d top flops, ends on %s" $chain $length \
-    [dict get $entry length] $through $top_count $tail_name]
+    [dict get $entry length] $through [llength $ordered] $tail_name]
   lappend report_lines $line
   puts "Top scan: $line"
 }
