@@ -285,6 +285,10 @@ bench under the signoff bench check, on the RTL of the landing commit.
        lane gets a buffer in the strip in line with its pin and one beside
        the pin after global placement, so the lane sees a clean edge and a
        slow wire is timed in the top's cells.
+       The global router takes each riser, the net from the strip buffer
+       to the channel buffer, in the clock range on M7 straight over the
+       south lane, where it had sent most of them round through the
+       channels on M3 and M5.
        The plan's window pipeline registers in the strip would shorten the
        wires themselves, but they move the window and the merged hit one
        edge later in the sequencer's pipeline, which changes the
@@ -292,7 +296,11 @@ bench under the signoff bench check, on the RTL of the landing commit.
      - run, fails (a listed miss): ``top-route-6`` at global route (11
        north lane pins over the limit against 312, but 140 repeater inputs,
        since the rising wires still run mostly through the channels), flat
-       timing of ``top-route-5`` (-147.8 ps into lane 3)
+       timing of ``top-route-5`` (-147.8 ps into lane 3). On
+       ``top-route-8`` all 938 risers lie on M7, no window pin or repeater
+       is among the 59 pins over the limit in sign-off (428 on
+       ``top-route-7``), and the ten worst misses in flat timing are
+       no longer into a lane's window
    * - F5
      - medium
      - The clock trunk's non-default rule is 0.064 um wide on M6 and M7,
@@ -319,7 +327,10 @@ bench under the signoff bench check, on the RTL of the landing commit.
      - run, fails (a listed miss): ``make top-scan-chains`` on
        ``top-route-6`` (18,876 of 22,968 scan flops on chains); on
        ``top-route-7`` it passes (22,968 of 22,968), and
-       ``make top-scan-bad-case`` shows the stop on lane 3 cut off its port
+       ``make top-scan-bad-case`` shows the stop on lane 3 cut off its port.
+       ``top-route-8`` put a top flop between each lane chain and its port,
+       which made 8 lane scan inputs differ from the RTL in sign-off's
+       ``equiv`` and ``rtl`` checks; the stitching no longer does this
    * - F7
      - high
      - The partitions' abstracts close every metal layer only up to 1.08 um
@@ -333,5 +344,7 @@ bench under the signoff bench check, on the RTL of the landing commit.
        A box added to the masters at the top cleared M6 but failed
        sign-off's ``macros`` check, since the layout's masters then differ
        from the LEF.
-     - run, fails (a listed miss): ``routing`` on ``top-route-5`` to
-       ``top-route-7``; the new views are not rebuilt yet
+     - run: ``routing`` fails on ``top-route-5`` to ``top-route-7`` and
+       passes on ``top-route-8``, placed on the rebuilt views (the detailed
+       router reported one M6 short 91 nm inside the sequencer's east edge,
+       which sign-off's checker does not mark)

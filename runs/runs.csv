@@ -66,3 +66,8 @@ top,route,-53.7,-1049.5,-17.7,,2,,top-route-7
 top,eco,-172.6,-695.2,-18.9,,3,,top-route-7 (buffer round; level routed again; flow timing)
 top,eco,-31.5,,-7.7,,40277,,top-route-7 (buffer round then 228 SLVT and 10 RVT swaps; sign-off; routing markers from sign-off)
 top,eco,-3.0,,-15.4,,2,,top-route-7 (477 SLVT and 364 RVT swaps on the detailed route; sign-off)
+top,place,-24.5,-4024.5,,0,,,top-route-8 (flow timing; worst on the flow-only scan_en path into lane 3)
+top,cts,-83.5,-4547.5,1.5,,,,top-route-8 (flow timing; worst on the flow-only scan_en path)
+top,grt,-79.0,,7.3,0,,,top-route-8
+top,route,-43.7,,-9.0,,1,,top-route-8 (flow timing; the router's one M6 short)
+top,eco,10.1,,0.03,,0,,top-route-8 (1182 SLVT and 175 RVT swaps; sign-off; routing markers from sign-off)

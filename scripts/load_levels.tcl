@@ -133,7 +133,11 @@ if { $level eq "top" } {
 read_spef $parasitics
 
 # Read the mode's constraints on the built tree
+# Name the mode as sign-off does, so that the flow's own tighter repair
+# limits (the fanout limit, the extra hold margin into the cutter's line
+# registers) stay out of the judgement.
 set clock_tree_built 1
+set ::SIGNOFF_MODE $mode
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

@@ -15,35 +15,26 @@ to GDS, and their recorded `signoff run` ends OPEN with 21 checks passed at
 each: only the checks that run the top testbench (bench, gate-level runs,
 coverage, mutants, power and IR drop) fail, on the workload rate. The
 sequencer (`seq-route-4`) meets setup and hold by 1.3 and 0.5 ps after SLVT
-swaps on 30% of its cells and three listed Vt swaps. The top
-is routed to GDS on the final views of both partitions and merged with
-their layouts. Its best sign-off state is still `top-route-5`: in
-`signoff run` (without the DRC deck and the bench-dependent checks) it meets
-setup in every mode and corner after SLVT swaps on 1.4% of its cells, and
-misses hold at FF by 5.1 ps on 20 endpoints, the slew limit on 755 pins
-(the window bits to the north lanes, design review F4) and `routing` on two
-shorts against the sequencer's abstract, with a skew across levels of
-78.6 ps, flat. The next top, `top-route-6`, buffers every north lane input
-and routes the clock trunk at 0.16 um, a width that the DRC deck allows
-(design review F5), but its clock tree came out worse (port registers
-58.9 ps from the mean, hold -29.3 ps at FF). `top-route-7`, placed again
-with the scan stitching and the trunk estimate fixed, is routed to GDS and
-repaired by Vt swaps alone (`make top-eco`): in `signoff run` (partial, as
-above) `macros`, `lvs` and 13 other checks pass, and it misses setup by
-3.0 ps on 2 endpoints, hold at FF by 15.4 ps on 151, the slew limit on 428
-pins, the port-register clock limit on one register (48.7 ps against 44.4)
-and `routing` on two M6 shorts in the strip between a partition's
-obstruction and its outline (design review F7). A branch that first
-repaired with buffers and routed every net again mended most hold and slew
-misses, but sign-off's checker found over 40,000 routing markers on its
-layout, so it is not used. What is open is listed
-below and in `signoff/pending`.
+swaps on 30% of its cells and three listed Vt swaps. The top is routed to
+GDS on the final views of both partitions and merged with their layouts.
+Its best sign-off state is `top-route-8`, placed on partition views whose
+metal obstructions reach the outline and with the lane risers routed on M7
+over the south lanes: in `signoff run` (without the DRC deck and the
+bench-dependent checks) it meets setup (+10.1 ps) and hold (+0.03 ps) in
+every mode and corner after SLVT swaps on 2.9% of its cells and 175 listed
+RVT swaps, and `routing`, `macros`, `lvs` and eleven other checks pass. It
+misses the slew limit on 59 pins (428 on `top-route-7`), the port-register
+clock limit by 0.9 ps on 20 early registers, and the clock slew limit on
+one pin at TT. Its `equiv` and `rtl` checks fail on 8 lane scan inputs,
+which that run's stitching fed from top flops beside the ports; the
+stitching no longer does this, and the top has to be placed again for it.
+What is open is listed below and in `signoff/pending`.
 
-![Routed top, run top-route-7](runs/top-route-7.png)
+![Routed top, run top-route-8](runs/top-route-8.png)
 
-The routed top (run `top-route-7`, swap branch): the sequencer in the west
-column, the four lanes in a 2x2 block in the east, and the strip below
-them. The top's M7 wires cross the south lanes north to south.
+The routed top (run `top-route-8`): the sequencer in the west column, the
+four lanes in a 2x2 block in the east, and the strip below them. The
+risers to the north lanes cross the south lanes on M7, north to south.
 
 ![Routed lane, run lane-route-2](runs/lane-route-2.png)
 
@@ -59,19 +50,19 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-5`: met in `signoff run` in every mode, after 538 SLVT swaps; -147.8 ps in flat timing (into lane 3's window registers, design review F4). `top-route-7`: -3.0 ps on 2 endpoints in `signoff run` after 477 SLVT swaps (-53.7 ps routed before them) | `top-route-5`, `top-route-7` |
-| Hold at FF, top | 0 ps | `top-route-5`: -5.1 ps in `signoff run` (20 endpoints), after 95 listed RVT swaps. `top-route-7`: -15.4 ps on 151 endpoints after 364 listed RVT swaps (-17.7 ps routed before them) | `top-route-5`, `top-route-7` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-8`: +10.1 ps in `signoff run` in every mode, after 1,182 SLVT swaps (-43.7 ps routed before them); -49.0 ps in flat timing, into the history's clock-gate enables from the sequencer's `wr_slot` outputs, which the top's sign-off run, timing the sequencer by its view, puts at +23.4 ps (the difference was not analysed) | `top-route-8` |
+| Hold at FF, top | 0 ps | `top-route-8`: +0.03 ps in `signoff run` (a scan link into the cutter), after 175 listed RVT swaps (-9.0 ps routed before them) | `top-route-8` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-5`: 528.7 ps at most, 492.8 ps mean, skew 78.6 ps, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-6`: 499.8 ps at most, skew 140.4 ps (fails). `top-route-7`: 531.2 ps at most, 489.6 ps mean, skew 101.0 ps (fails by 1.0 ps) | `top-route-5`, `top-route-6`, `top-route-7` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.2% routed | `lane-route-2`, `seq-route-4`, `top-route-5` |
-| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-5` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 1.4% (`top-route-5`), 1.1% (`top-route-6`) and 1.2% (`top-route-7`, 477 of 39,081 cells) | `lane-route-2`, `seq-route-4`, `top-route-5`, `top-route-6`, `top-route-7` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-8`: 550.8 ps at most, 517.1 ps mean, skew 91.5 ps over 22,838 registers, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-7`: 531.2 ps, skew 101.0 ps (fails) | `top-route-8`, `top-route-7` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-4`, `top-route-8` |
+| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-8` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 2.9% (`top-route-8`, 1,182 of 40,589 cells) | `lane-route-2`, `seq-route-4`, `top-route-8` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains (`top-route-7`; lane 3's chains were off the top chains on `top-route-6`, design review F6); all 16 flushed in `make top-scan-shift` on `top-route-4` and on `top-route-7` (buffer-round branch) | `lane-route-1`, `seq-route-4`, `top-route-4`, `top-route-7` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-8`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-4`, `top-route-8` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -111,7 +102,7 @@ check on a damaged input from `tests/cases/` and fails unless every check
 reports the damage, and `make top-scan-bad-case` shows the top's scan
 stitching stop on a partition chain that no top chain reaches. They have
 run on the routed lane, on the routed sequencer of `seq-route-4` and on the
-routed tops of `top-route-4`, `top-route-5` and `top-route-7`.
+routed tops of `top-route-4`, `top-route-5`, `top-route-7` and `top-route-8`.
 
 | Command | What it checks | Limit |
 |---|---|---|
@@ -131,14 +122,13 @@ the routed sequencer (`seq-route-4`, before its three listed swaps): flat
 timing -0.5 ps setup at SS (`scan_out[3]`) and -0.0 ps hold at FF (one scan
 link), insertion 204.7 ps mean and 231.0 ps at most with 42.9 ps of skew,
 30.0% SLVT at 55.0%, seven chains of 1,437 to 1,438 flushed. On the routed
-top (`top-route-5`, after its listed swaps): flat timing -147.8 ps setup at
-SS (into lane 3's window registers) and -5.1 ps hold at FF (func),
-insertion from the corner pin 528.7 ps at most with 78.6 ps of skew, 1.4%
-SLVT, 61.2% utilization, six channels of at most 12.0 um, 16 chains of
-1,434 to 1,438 traced. On `top-route-4`, all 16 chains were flushed by the
-scan shift run, and in `shift` flat hold was +12.4 ps at SS and -3.4 ps at
-FF (one scan link), with the present
-constraints. The flat timing and the scan shift read every threshold flavour and
+top (`top-route-8`): flat timing -49.0 ps setup at SS (the history's
+clock-gate enables) and 0.0 ps hold at FF (func), shift met, insertion from
+the corner pin 550.8 ps at most with 91.5 ps of skew across levels, 2.9%
+SLVT, 61.4% utilization, six channels of at most 12.0 um, 16 chains of
+1,434 to 1,438 traced with all 22,968 scan flops, and all 16 flushed by
+the scan shift run. The flat checks read each mode's constraints as
+sign-off does, without the flow's own repair limits. The flat timing and the scan shift read every threshold flavour and
 fail on a cell that has no model. The
 four-state run reads the Verilog that yosys-slang writes from the RTL,
 because Icarus cannot elaborate the RTL itself, and that Verilog is the more
@@ -175,51 +165,37 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
-- The top (`top-route-5`) is routed and merged to GDS on the final views of
-  both partitions. In `signoff run` it meets setup everywhere, but misses
-  hold at FF by 5.1 ps on 20 endpoints (history flops into the cutter's
-  line registers, whose remaining cells have no setup room for a slower
-  flavour), the slew limit on 755 pins (the window bits to the north lanes
-  run round the south lanes through the channels, design review F4) and
-  `routing` on two M6 shorts between window bits and the sequencer's
-  abstract obstruction. Flat timing misses setup into the north lanes'
-  window registers by up to 147.8 ps, the same slow edges. The DRC deck,
-  run on its own on 245 of 1,225 windows, found 36 width markers on M6 and
-  M7 near the clock trunk's root: the trunk's double-width rule (0.064 um)
-  is not in those layers' width table (design review F5). No full,
-  recorded sign-off run of the top exists.
-- `top-route-6` is routed with the clock trunk at 0.16 um, and the DRC
-  deck finds nothing on it. Its trunk was balanced on an estimate that
-  followed the global routes, while sign-off's extraction does not scale a
-  wide wire's resistance, so skew across levels was 140.4 ps flat and the
-  port registers missed the clock check. Lane 3's two scan chains were left
-  off the top chains (design review F6).
-- `top-route-7` places the top again with both fixes (trunk estimated with
-  M7's own RC, scan walk to 64 buffers, with a bad case that shows the
-  stitching stop on an unclaimed chain). Repaired by Vt swaps on its
-  detailed route, it misses hold at FF by 15.4 ps on 151 endpoints (history
-  into the cutter's line registers), setup by 3.0 ps, the slew limit on 428
-  pins (worst 0.77 ns), the port-register clock limit on one gated history
-  flop that ends scan chain 3 (the stitching now ends no chain on a gated
-  flop), and `routing` on two M6 shorts in the partitions' edge strips. A
-  buffer round on the same route (slew, setup and hold buffers, every net
-  routed again) mended most of the hold and slew misses, but the detailed
-  router wrote wires that jog between M3 tracks through VIA23 pairs, and
-  sign-off's checker found over 40,000 corner-spacing and minimum-area
-  markers and 8 M2 shapes missing from the GDS, although the router's own
-  check reported three shorts. The cause is not found, so that round is a
-  target of its own (`make top-buffer-round`) and not part of `top-eco`.
-  The box on the masters' M6 that kept top wires out of the edge strips
-  fails the `macros` check; the box now goes into the partition views' LEF
-  (design review F7). Those views are not rebuilt yet, so the top must be
-  run again from the floorplan.
+- The top (`top-route-8`) is routed and merged to GDS and meets setup and
+  hold in `signoff run`, but misses the slew limit on 59 pins at SS (two-pin
+  nets of 110 to 150 um behind one buffer that the placement repair judged
+  on its estimate; the routed repair swaps Vt only), the port-register clock
+  limit by 0.9 ps on 20 early registers (`u_seg_in/in_q[101]` 45.3 ps
+  before the mean), and the clock slew limit at TT on
+  `u_cutter/win_tag[0]/CLK` (62.9 ps against 60). Its `equiv` and `rtl`
+  checks fail on the 8 lane scan inputs that its stitching fed from top
+  flops; the stitching no longer does this, and the top must be placed
+  again for it. The DRC deck was run on it on its own
+  (see `runs/top-route-8.rst`). No full, recorded sign-off run of the top
+  exists.
+- Flat timing of `top-route-8` misses setup by 49.0 ps into the history's
+  clock-gate enables from the sequencer's `wr_slot` outputs, which the
+  top's sign-off run, timing the sequencer by its view, puts at +23.4 ps.
+  The difference was not analysed.
+- Earlier tops: `top-route-5` (slew on the window bits to the north lanes,
+  design review F4), `top-route-6` (trunk width, design review F5; lane 3's
+  chains off the top chains, F6) and `top-route-7` (edge-strip shorts, F7).
+  The buffer round of `top-route-7` (slew, setup and hold buffers, every
+  net routed again) left wires that jog between M3 tracks through VIA23
+  pairs, and sign-off's checker found over 40,000 corner-spacing and
+  minimum-area markers and 8 M2 shapes missing from the GDS, although the
+  router's own check reported three shorts. The cause is not found, so that
+  round is a target of its own (`make top-buffer-round`) and not part of
+  `top-eco`.
 - Line and branch coverage, measured with Verilator over the twelve runs, is
   above 95% at every level, but signoff does not score it while `workload`
   fails.
-- Every own check has run on every routed level; at the top on
-  `top-route-7`, where flat timing misses setup by 107.3 ps (the scan link
-  into lane 1, and the history's clock-gate enables by up to 85.5 ps, which
-  the top's own sign-off run does not show) and hold by 7.7 ps at FF.
+- Every own check has run on every routed level, at the top on
+  `top-route-8` (see Own checks).
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
