@@ -227,3 +227,20 @@ The worst of those paths, timed flat at SS, starts at the sequencer's
 buffer on that net takes 287.7 ps (``u_history/place11628``, BUFx2 with 16
 loads, 148.7 ps of slew), against a clock-gate clock at 415.0 ps. Where the
 sign-off run gains its 72 ps on the view was not found.
+
+DRC and what was not checked
+----------------------------
+
+The DRC deck ran on its own, on a copy of the final stage, in 88 minutes at
+six threads:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5293 s
+           note: the deck ran on 245 of the die's 1225 windows; --seed draws others
+
+The bench-dependent checks (bench, coverage, mutants, gate-level runs,
+power, IR drop) were not run on this layout, and there is no recorded
+``signoff run`` of the top. A run of the committed flow, placed again from
+global placement without the entry flops, was started at the end of this
+session and is not part of this record.

@@ -174,9 +174,9 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   `u_cutter/win_tag[0]/CLK` (62.9 ps against 60). Its `equiv` and `rtl`
   checks fail on the 8 lane scan inputs that its stitching fed from top
   flops; the stitching no longer does this, and the top must be placed
-  again for it. The DRC deck was run on it on its own
-  (see `runs/top-route-8.rst`). No full, recorded sign-off run of the top
-  exists.
+  again for it. The DRC deck, run on its own, passes on
+  the 245 of the die's 1,225 windows that it samples. No full, recorded
+  sign-off run of the top exists.
 - Flat timing of `top-route-8` misses setup by 49.0 ps into the history's
   clock-gate enables from the sequencer's `wr_slot` outputs, which the
   top's sign-off run, timing the sequencer by its view, puts at +23.4 ps.
