@@ -248,6 +248,15 @@ exception has its reason in a comment right above it in the SDC.
      - ``bist``
      - Times the BIST paths at speed, as in Modes above.
 
+The top's flow constraints tighten two limits for the flow's repair alone,
+read only outside ``signoff run`` like the row above. Every net gets a fanout
+limit of 16, because wide select nets in the cutter reached 0.36 to 0.40 ns
+of slew once routed against 0.24 ns estimated. The clock pins of the
+cutter's line registers get 30 ps of hold uncertainty instead of 8 ps,
+because their paths from the history met hold on the global routes and
+missed by up to 15.4 ps once extracted. Sign-off and the project's flat
+timing checks read neither.
+
 The sign-off configurations list the same crossings for the structural check:
 the reset pins under the reset scheme, the request and answer toggles
 (``u_apb/req_toggle``, ``u_cfg/ack_toggle``) as synchronizers, and the held
