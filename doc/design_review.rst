@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, by
 readers who had no part in it, and fixed. Rows R1 to R12 are their findings.
 Rows S1 to S6 come from a second reading of the fixed plan, rows S7 to S9
-from runs of the testbench, and rows F1 to
-F3 were found while the specification was written. Every fix is part of the
+from runs of the testbench. Rows F1 to
+F3 were found while the specification was written, and rows F4 to F8 in
+layout runs. Every fix is part of the
 specification. A test marked planned has not been run yet. Results are from the top
 bench under the signoff bench check, on the RTL of the landing commit.
 
@@ -348,3 +349,21 @@ bench under the signoff bench check, on the RTL of the landing commit.
        passes on ``top-route-8``, placed on the rebuilt views (the detailed
        router reported one M6 short 91 nm inside the sequencer's east edge,
        which sign-off's checker does not mark)
+   * - F8
+     - high
+     - The sequencer's placement left the buffers of 33 of its 138 outputs
+       far from their pins, and the router ran those wires along the
+       partition's south edge on M2: ``wr_slot[1]`` goes 79 um on M2 from
+       its BUFx6f to the pin (2,593 ohm from driver to pin), and
+       ``bist_fail[4]`` has 4,465 ohm. A timing view drives the top's net
+       from the pin with a table, so it cannot show that resistor against
+       the top's load: on ``top-route-8`` sign-off timed the history's
+       clock-gate enables behind ``wr_slot`` at +23.4 ps and flat timing,
+       with the sequencer's own wires, at -49.0 ps. The lane's outputs reach
+       their pins over at most 223 ohm.
+     - The top's routed repair puts a buffer beside each partition output
+       whose wire inside the partition has more than 1,000 ohm (listed from
+       the partition's extracted wires), so that the long wire drives one
+       input. The sequencer's own fix, its output buffers placed at the
+       pins, needs the sequencer placed and routed again, and was not made.
+     - run: flat timing of ``top-route-9``

@@ -196,9 +196,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+# Write the stage before timing it, since extraction drops the detailed
+# router's patches from the database. The extraction at the start of this
+# round has already dropped them from every net, so the router of a routed
+# round has to mend them all again (1.1 million violations in its first pass
+# on top-route-9 with eco_slew.tcl, which now extracts in a session of its
+# own); the buffer round of top-route-7 left 33,689 minimum-area markers.
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb
 read_routed_parasitics $::env(RESULTS_DIR)/$stage.spef
 puts "ECO: after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-orfs_write_db $::env(RESULTS_DIR)/$stage.odb

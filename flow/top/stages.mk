@@ -13,19 +13,32 @@ top-grt:
 top-route:
 	$(call orfs,top,grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair the routed setup misses by SLVT swaps in bulk, then the hold misses
-# by listed Vt swaps (LVT to RVT where setup allows), both on the detailed
-# route itself, since a swap keeps every wire. Synthesis and placement map to
+# Mend the routed slew misses, the clock pins over the clock-slew limit, the
+# port registers clocked too far from the mean and the partition outputs
+# that reach their pins over a long wire, with new and resized cells whose
+# nets alone are routed again (eco_slew.tcl). Then repair the
+# routed setup misses by SLVT swaps in bulk, and the hold misses by listed Vt
+# swaps (LVT to RVT where setup allows), both on the detailed route of the
+# slew round, since a swap keeps every wire. Synthesis and placement map to
 # LVT and RVT only, and the swaps may take up to 15% of the cells, against
 # the 32% limit.
 TOP_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
   FTC_ECO_LEFS=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
+TOP_PARTITION_SPEF = $(foreach partition,$(PARTITIONS),\
+  --spef ftc_$(partition)=$(BUILD)/$(partition)/results/asap7/ftc_$(partition)/base/6_final.spef)
+
 top-eco:
-	$(call orfs,top,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_LATE_VT) \
-	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_4_eco FTC_ECO_SLVT_SHARE=0.15)
+	python3 flow/scripts/partition_port_wires.py $(TOP_PARTITION_SPEF) --min-ohm 1000 --out $(TOP_RESULTS)/5_3_port_wires.txt
+	$(call orfs,top,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_slew_rc $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_EXTRACT_ONLY=1)
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_slew $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_3_slew FTC_ECO_PORT_WIRES=$(TOP_RESULTS)/5_3_port_wires.txt)
+	test -f $(TOP_RESULTS)/5_3_slew.odb
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_3_slew FTC_ECO_STAGE=5_4_eco FTC_ECO_SLVT_SHARE=0.15)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_4_eco_swaps $(TOP_LATE_VT) \
-	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_4_eco FTC_ECO_SWAPS=$(TOP_RESULTS)/5_4_eco_swaps.txt)
+	  FTC_ECO_SOURCE=5_3_slew FTC_ECO_STAGE=5_4_eco FTC_ECO_SWAPS=$(TOP_RESULTS)/5_4_eco_swaps.txt)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_4_hold_list $(TOP_LATE_VT) \
 	  FTC_ECO_STAGE=5_4_eco)
 	cp $(TOP_RESULTS)/5_4_hold_swaps.txt $(TOP_RESULTS)/5_5_hold_swaps.txt
