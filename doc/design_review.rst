@@ -301,7 +301,9 @@ bench under the signoff bench check, on the RTL of the landing commit.
        ``top-route-8`` all 938 risers lie on M7, no window pin or repeater
        is among the 59 pins over the limit in sign-off (428 on
        ``top-route-7``), and the ten worst misses in flat timing are
-       no longer into a lane's window
+       no longer into a lane's window. ``top-route-9`` added a routed
+       repair round: 30 pins over the limit after its trial with the stock
+       ``repair_design``; the committed round was not signed off
    * - F5
      - medium
      - The clock trunk's non-default rule is 0.064 um wide on M6 and M7,
@@ -366,4 +368,7 @@ bench under the signoff bench check, on the RTL of the landing commit.
        the partition's extracted wires), so that the long wire drives one
        input. The sequencer's own fix, its output buffers placed at the
        pins, needs the sequencer placed and routed again, and was not made.
-     - run: flat timing of ``top-route-9``
+     - run: flat timing of ``top-route-9`` at SS (``func``), with
+       the 33 buffers: no clock-gate enable of the history among the misses
+       (-49.0 ps on ``top-route-8``); the level's worst is -3.6 ps on one
+       report register, behind a buffer of the repair round's first form

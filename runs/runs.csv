@@ -71,3 +71,8 @@ top,cts,-83.5,-4547.5,1.5,,,,top-route-8 (flow timing; worst on the flow-only sc
 top,grt,-79.0,,7.3,0,,,top-route-8
 top,route,-43.7,,-9.0,,1,,top-route-8 (flow timing; the router's one M6 short)
 top,eco,10.1,,0.03,,0,,top-route-8 (1182 SLVT and 175 RVT swaps; sign-off; routing markers from sign-off)
+top,place,-45.3,-4110.9,,0,,,top-route-9 (flow timing; worst on the flow-only scan_en path into lane 3)
+top,cts,-96.7,,4.0,,,,top-route-9 (flow timing; 6103 hold buffers in the tree's repair)
+top,grt,-37.0,,-14.0,0,,,top-route-9 (flow timing; hold includes 22 ps of flow-only margin at the line registers)
+top,route,-60.1,-5255.4,-12.7,,0,,top-route-9 (flow timing on the extracted detailed route; no router violation)
+top,eco,-10.5,,-1.9,,7,,top-route-9 trial 2 (repair round with repair_design then 1509 SLVT and 246 RVT swaps; sign-off; 7 routing markers from sign-off)

@@ -226,7 +226,9 @@ The worst of those paths, timed flat at SS, starts at the sequencer's
 744.6 ps through ``u_seq/place10786``, 49.0 fF), and the history's first
 buffer on that net takes 287.7 ps (``u_history/place11628``, BUFx2 with 16
 loads, 148.7 ps of slew), against a clock-gate clock at 415.0 ps. Where the
-sign-off run gains its 72 ps on the view was not found.
+sign-off run gains its 72 ps on the view was not found here; ``top-route-9``
+traced it to a 2.6 kohm wire inside the sequencer between that buffer and
+its pin (design review F8).
 
 DRC and what was not checked
 ----------------------------

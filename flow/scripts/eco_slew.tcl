@@ -1,8 +1,9 @@
 # Routed slew and clock repair
 #
 # Mends, on the detailed route, the pins over the slew limit, the clock pins
-# over the clock-slew limit and the port registers clocked too far from the
-# mean, with new and resized cells. Only the nets of those cells lose their
+# over the clock-slew limit, the port registers clocked too far from the
+# mean and the partition outputs that reach their pins over a long wire,
+# with new and resized cells. Only the nets of those cells lose their
 # wires and are routed again; every other wire stands. The Vt swaps of
 # eco.tcl come after this stage, on its wires.
 #
@@ -102,12 +103,17 @@ foreach inst [$block getInsts] {
 # Open the routing for changes
 remove_fillers
 source $::env(FASTROUTE_TCL)
-# The routed nets of this round stay below the clock trunk's layers. On
-# top-route-9 a new net ran beside the trunk's 0.16 um wire on M6 at the
-# minimum spacing, which the router accepted and sign-off's checker, holding
-# the wide wire to the LEF's spacing table, did not (7 M6 spacing markers).
-set eco_signal_layers [expr { [info exists ::env(FTC_ECO_SIGNAL_LAYERS)] ? $::env(FTC_ECO_SIGNAL_LAYERS) : "M2-M5" }]
-set_routing_layers -signal $eco_signal_layers
+# The layers of the nets routed again. On top-route-9 a new net ran beside
+# the clock trunk's 0.16 um wire on M6 at the minimum spacing, which the
+# router accepted and sign-off's checker, holding the wide wire to the LEF's
+# spacing table, did not (7 M6 spacing markers). Kept on M2 to M5
+# (FTC_ECO_SIGNAL_LAYERS=M2-M5), the round's detailed route did not
+# converge: 14,731 violations after its first pass, still 1,010 after the
+# seventh, most of them M6 shorts, where the full range went from 6,303 to
+# none in five passes. So the full range is the default.
+if { [info exists ::env(FTC_ECO_SIGNAL_LAYERS)] } {
+  set_routing_layers -signal $::env(FTC_ECO_SIGNAL_LAYERS)
+}
 global_route -start_incremental
 
 # Slew, on the extracted wires of the old route, by targeted edits. The

@@ -1,0 +1,169 @@
+top-route-9
+===========
+
+This run places the top again with the committed flow of ``top-route-8``
+(risers on M7, the flow's fanout limit and extra hold margin at the cutter's
+line registers, the trade that keeps gated flops off chain ends), but
+without the entry flops that made the lane scan inputs differ from the RTL.
+It adds a routed repair round, ``eco_slew.tcl``, ahead of the swaps of
+``make top-eco``.
+
+Placement to detailed route
+---------------------------
+
+Placement started from global placement on the databases of
+``top-route-8`` and came out as that run's first placement: chains of 1,434
+to 1,438 flops, chain 3 ending on ``u_cfg/cfg_lane_valid[3]`` and chain 15 on
+``u_lane_cfg_pipe/stage_q[7]`` by the trade, and -45.3 ps after the
+placement repair, on the flow-only ``scan_en`` path into lane 3.
+
+.. code-block:: text
+
+   Clock trunk: pins 331.3 to 342.3 ps, spread 11.0 ps (limit 20), trunk 342.3 ps (limit 330)
+   Clock trunk: top registers 494.4 to 554.2 ps, mean 527.9 ps against 533.9 ps (pin mean plus 196.9)
+   Clock trunk: insertion to the latest register 554.2 ps (limit 595), 94 delay buffers
+
+The tree's repair put in 6,103 hold buffers (setup -96.7 ps, flow only, on
+the ``scan_en`` path). Global route: no overflow, 687,649 um, setup
+-48.9 ps before its repair and -37.0 ps after it, hold -14.0 ps in the flow
+(which carries 22 ps of extra margin at the line registers), 566 hold
+buffers. Detailed routing took 1 h 08 min at twelve threads and ended with
+no violation.
+
+Routed repair round
+-------------------
+
+On the extracted wires of the detailed route the level read setup -60.1 ps
+(flow), 62 pins over the 0.32 ns slew limit at SS, six ``apb_clk`` pins at
+69.4 to 70.1 ps of clock slew at SS, and the earliest port registers
+(``u_seg_in/in_q``) 40.9 ps before the mean clock arrival. The round edits
+the routed level, legalizes the new and resized cells with every other cell
+locked, routes again only the nets that they touch, and writes the stage
+before its own extraction.
+
+Four trials, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - Result
+   * - 1: extraction in the repair's session
+     - The stock ``repair_design`` on the extracted wires
+     - The detailed router met 1,144,446 violations two fifths of the way
+       through its first pass. Extraction drops the router's patches from
+       the database, so every net lost its minimum-area and via patches.
+       Stopped; the source is now extracted in a session of its own.
+   * - 2: ``repair_design``, extraction apart
+     - 178 buffers and 6 resized cells for slew, a buffer beside the six
+       ``apb_clk`` pins, one delay buffer ahead of each of four segment-input
+       leaves (every port register 40 ps or more before the mean), and a
+       buffer at each of 33 sequencer outputs over 1 kohm inside
+     - First pass 6,303 violations, none at the end. After the SLVT round
+       (1,509 swaps, setup -172.2 to -1.5 ps in the flow) and 246 listed
+       hold swaps, sign-off of its final stage: ``equiv``, ``rtl`` and
+       ``clocks`` pass; 30 pins over the slew limit, worst ``wire12113/A``
+       at 0.91 ns behind a BUFx2 that ``repair_design`` had put ahead of a
+       130 um wire (it sizes new nets on wire-load estimates here); setup
+       -10.5 ps from ``scan_in[15]`` into the APB chain head; hold -1.9 ps
+       from ``seg_len[5]`` into ``u_seg_in/in_q[263]``, whose leaf had been
+       delayed; 7 M6 spacing markers between a new net and the clock
+       trunk's 0.16 um wire
+   * - 3: targeted slew edits, nets on M2 to M5
+     - Load pins over 256 ps (20% under the limit) get buffers on the
+       straight line from their driver, splitting the wire into equal parts
+       (179 BUFx6f), drivers over it are sized up within their function
+       (33), no port-register leaf is delayed (none lies beyond 43.4 ps),
+       the same clock and partition-output buffers; the nets routed again
+       kept on M2 to M5, below the trunk
+     - The detailed router did not converge: 14,731 violations after its
+       first pass, 3,565, 1,830, 1,451, 1,174, 1,058 and 1,010 after the
+       next six, most of them M6 shorts. Stopped after 50 minutes.
+   * - 4: as 3, on the full layer range
+     - The same edits (179 wire buffers, 33 larger drivers, the clock and
+       partition-output buffers, no leaf delay), nets on every layer
+     - In detailed route when this record was written
+
+The committed round is trial 4's. The constraints no longer bound the
+inputs from ``scan_in`` into ``apb_clk`` in ``func`` and ``bist``, where no
+scan input is selected (see the Constraints document, Exceptions); trial 2's
+sign-off was not repeated with that.
+
+Sign-off of trial 2
+-------------------
+
+``signoff run`` with the partial list of earlier runs (no DRC deck, no
+bench-dependent checks), on the final stage of trial 2:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, grid, crossings, macros, parasitics, corners,
+         lvs, exceptions, constrained, sdc
+   PASS  equiv, rtl, clocks   but for the pending rows of top-route-8 (now removed)
+   FAIL  slack        setup -10.5 ps (scan_in[15] to u_apb/tbl_data[1]/SI, SS; 2 endpoints),
+                      hold -1.9 ps (seg_len[5] to u_seg_in/in_q[263], FF; 4 endpoints)
+   OPEN  electrical   30 pins over the slew limit at SS (19 at TT, 13 at FF), worst wire12113/A 0.91 ns
+   FAIL  routing      7 M6 spacing markers, clk_trunk_u_lane3_0_net beside net19383
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``top-route-8``
+     - ``top-route-9``, trial 2
+   * - Setup, SS
+     - +10.1 ps
+     - -10.5 ps, 2 endpoints (scan input into the APB chain head)
+   * - Hold, FF
+     - +0.03 ps
+     - -1.9 ps, 4 endpoints (segment inputs)
+   * - Pins over the slew limit, SS
+     - 59 (worst 0.72 ns)
+     - 30 (worst 0.91 ns)
+   * - Port registers and clock slew
+     - 0.9 ps over; one pin at 62.9 ps at TT
+     - pass
+   * - Routing
+     - clean
+     - 7 M6 spacing markers
+   * - ``equiv``, ``rtl``
+     - fail (entry flops)
+     - pass
+   * - SLVT share
+     - 2.9%
+     - 3.8% (1,509 of 40,066 logic cells)
+
+Own checks of trial 2
+---------------------
+
+``make top-flat-timing top-clock-tree top-cells top-scan-chains
+top-scan-shift`` on the final stage of trial 2:
+
+.. code-block:: text
+
+   FAIL  setup/func/slow: WNS -3.6 ps, TNS -3.6 ps     (u_report_data_pipe/stage_q[28], behind a BUFx2 of trial 2)
+   FAIL  hold/func/fast: WNS -0.3 ps, TNS -0.3 ps      (bist alike)
+   PASS  setup/shift/slow: WNS 685.9 ps     PASS  hold/shift/fast: WNS 0.5 ps
+   PASS  insertion: 547.2 ps at most, mean 508.4 ps, from clk, limit 595.0 ps
+   PASS  skew: 98.7 ps over 22838 registers, limit 100.0 ps
+   PASS  slvt: 1509 of 40066 cells, 3.8% (L 15350, R 23207, SL 1509), limit 32.0%
+   PASS  utilization: 61.4% of a 477.9 x 237.9 um core
+   PASS  channels: 6 channels of at most 12.0 um
+   PASS  coverage: 22968 of 22968 scan flops on chains, 0 flops without scan
+   PASS  balance: lengths 1434 to 1438, 0.3% apart
+   PASS  synchronizers: no chain ends on a first stage
+   scan_shift: ftc_top PASS, 16 chains flushed
+
+The history's clock-gate enables, -49.0 ps in flat timing on
+``top-route-8``, no longer miss: each of the 33 sequencer outputs with more
+than 1 kohm of wire inside the partition now drives one buffer beside its
+pin (design review F8). Skew across levels is 98.7 ps, 1.3 ps under the
+limit.
+
+DRC and what was not checked
+----------------------------
+
+The DRC deck was not run on ``top-route-9``. The bench-dependent checks
+(bench, coverage, mutants, gate-level runs, power, IR drop) were not run on
+this layout, and there is no recorded ``signoff run`` of the top.
