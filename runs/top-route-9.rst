@@ -83,7 +83,12 @@ Four trials, in order:
    * - 4: as 3, on the full layer range
      - The same edits (179 wire buffers, 33 larger drivers, the clock and
        partition-output buffers, no leaf delay), nets on every layer
-     - In detailed route when this record was written
+     - Detailed route 7,530, 258, 114, 10 and 0 violations in five passes.
+       On the round's own extraction: 10 pins over the slew limit (62
+       before), worst 0.77 ns at the input of a new wire buffer that the
+       legalizer had moved off its line, and setup -74.5 ps in the flow
+       before any SLVT swap (-172.2 ps in trial 2). Stopped at the SLVT
+       round at the end of the session; not carried to sign-off
 
 The committed round is trial 4's. The constraints no longer bound the
 inputs from ``scan_in`` into ``apb_clk`` in ``func`` and ``bist``, where no

@@ -180,8 +180,11 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   splits long wires with buffers on the line from their driver, delays a
   leaf only for a register beyond 43.4 ps from the mean, keeps its nets on
   M2 to M5, and the constraints no longer bound scan inputs into `apb_clk`
-  in `func` and `bist`; that round was started on the same detailed route
-  and had not reached sign-off at this writing. The DRC deck was not run
+  in `func` and `bist`. That round, run on the same detailed route, routed
+  clean in five passes and left 10 pins over the slew limit on its own
+  extraction (62 before), worst 0.77 ns at a wire buffer that legalization
+  had moved off its line; it was stopped before its swaps and not signed
+  off. The DRC deck was not run
   on `top-route-9` (it passed on the 245 windows it samples on
   `top-route-8`). No full, recorded sign-off run of the top exists.
 - The sequencer reaches 33 of its 138 output pins over more than 1 kohm
