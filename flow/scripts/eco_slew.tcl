@@ -124,6 +124,12 @@ global_route -start_incremental
 # line from its driver, splitting the wire into equal parts (the wire's own
 # slew falls with the square of its length), and a driver whose own output
 # is over the limit is sized up within its function.
+#
+# Where that line crosses a partition, the buffers go along the shortest
+# way around it instead. No top wire crosses the sequencer from west to
+# east, since the partitions take M1 to M6 and M7 is vertical. On the first
+# try of top-route-9 such a buffer was legalized at the far edge, and its
+# input kept 310 um of M2 and M3 wire around the sequencer (0.77 ns).
 proc pin_slew { pin } {
   return [get_property $pin slew_max]
 }
@@ -135,6 +141,95 @@ proc cell_location { pin } {
   set box [$object getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
+# Partition outlines, and the shortest way around them on a 5 um grid
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set die [$block getDieArea]
+set grid_step [ord::microns_to_dbu 5.0]
+set grid_columns [expr { [$die xMax] / $grid_step + 1 }]
+set grid_rows [expr { [$die yMax] / $grid_step + 1 }]
+proc inside_macro { x y } {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+proc grid_center { column row } {
+  return [list [expr { $column * $::grid_step + $::grid_step / 2 }] [expr { $row * $::grid_step + $::grid_step / 2 }]]
+}
+proc detour_path { x0 y0 x1 y1 } {
+  set start [list [expr { $x0 / $::grid_step }] [expr { $y0 / $::grid_step }]]
+  set goal [list [expr { $x1 / $::grid_step }] [expr { $y1 / $::grid_step }]]
+  set from [dict create $start ""]
+  set queue [list $start]
+  set head 0
+  while { $head < [llength $queue] } {
+    set cell [lindex $queue $head]
+    incr head
+    if { $cell eq $goal } {
+      break
+    }
+    lassign $cell column row
+    foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+      set next [list [expr { $column + $dc }] [expr { $row + $dr }]]
+      lassign $next nc nr
+      if { $nc < 0 || $nr < 0 || $nc >= $::grid_columns || $nr >= $::grid_rows || [dict exists $from $next] } {
+        continue
+      }
+      if { $next ne $goal && [inside_macro {*}[grid_center $nc $nr]] } {
+        continue
+      }
+      dict set from $next $cell
+      lappend queue $next
+    }
+  }
+  if { ![dict exists $from $goal] } {
+    return {}
+  }
+  set points [list [list $x1 $y1]]
+  set cell [dict get $from $goal]
+  while { $cell ne $start && $cell ne "" } {
+    lappend points [grid_center {*}$cell]
+    set cell [dict get $from $cell]
+  }
+  lappend points [list $x0 $y0]
+  return [lreverse $points]
+}
+# The point at a given length along a path
+proc path_point { points length } {
+  set walked 0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] xa ya
+    lassign [lindex $points $index] xb yb
+    set step [expr { abs($xb - $xa) + abs($yb - $ya) }]
+    if { $step > 0 && $walked + $step >= $length } {
+      set share [expr { double($length - $walked) / $step }]
+      return [list [expr { int(round($xa + ($xb - $xa) * $share)) }] [expr { int(round($ya + ($yb - $ya) * $share)) }]]
+    }
+    set walked [expr { $walked + $step }]
+  }
+  return [lindex $points end]
+}
+proc path_length { points } {
+  set length 0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points [expr { $index - 1 }]] xa ya
+    lassign [lindex $points $index] xb yb
+    set length [expr { $length + abs($xb - $xa) + abs($yb - $ya) }]
+  }
+  return $length
+}
+# The longest wire between two buffers on a detour
+set detour_part [ord::microns_to_dbu [expr { [info exists ::env(FTC_ECO_DETOUR_PART)] ? $::env(FTC_ECO_DETOUR_PART) : 80.0 }]]
+
 # The drive steps of a cell: the same function with a larger x number
 proc larger_cell { master } {
   if { ![regexp {^(.*)x([0-9]+)(p[0-9]+)?(f)?_ASAP7_75t_(R|L|SL)$} $master -> base whole frac fast vt] } {
@@ -228,18 +323,41 @@ dict for {net_name entries} $groups {
   set y1 [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
   # Parts of the wire for the worst pin to come under the aim
   set parts [expr { max(2, int(ceil(sqrt($worst / $slew_aim)))) }]
+  set crossing 0
+  for { set part 1 } { $part < 16 } { incr part } {
+    if { [inside_macro [expr { $x0 + ($x1 - $x0) * $part / 16 }] [expr { $y0 + ($y1 - $y0) * $part / 16 }]] } {
+      set crossing 1
+    }
+  }
+  set path {}
+  if { $crossing } {
+    set path [detour_path $x0 $y0 $x1 $y1]
+  }
+  if { [llength $path] > 0 } {
+    set length [path_length $path]
+    set parts [expr { max($parts, int(ceil(double($length) / $detour_part))) }]
+  }
   set loads $pins
   for { set part [expr { $parts - 1 }] } { $part >= 1 } { incr part -1 } {
-    set x [expr { $x0 + ($x1 - $x0) * $part / $parts }]
-    set y [expr { $y0 + ($y1 - $y0) * $part / $parts }]
+    if { [llength $path] > 0 } {
+      lassign [path_point $path [expr { $length * $part / $parts }]] x y
+    } else {
+      set x [expr { $x0 + ($x1 - $x0) * $part / $parts }]
+      set y [expr { $y0 + ($y1 - $y0) * $part / $parts }]
+    }
     set name wire_slew_[incr wire_buffers]
     insert_buffer -buffer_cell $wire_buffer -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $name -net_name ${name}_net
     set loads [get_pins -of_objects [get_cells $name] -filter "direction==input"]
   }
-  puts [format "ECO: net %s, %d of its loads up to %.0f ps, %d buffers over %.1f um" $net_name [llength $pins] $worst \
-    [expr { $parts - 1 }] [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]]
+  if { [llength $path] > 0 } {
+    puts [format "ECO: net %s, %d of its loads up to %.0f ps, %d buffers over %.1f um around a partition" $net_name [llength $pins] $worst \
+      [expr { $parts - 1 }] [ord::dbu_to_microns $length]]
+  } else {
+    puts [format "ECO: net %s, %d of its loads up to %.0f ps, %d buffers over %.1f um" $net_name [llength $pins] $worst \
+      [expr { $parts - 1 }] [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]]
+  }
 }
 puts "ECO: $sized_drivers drivers sized up, $wire_buffers wire buffers"
 
