@@ -241,14 +241,16 @@ exception has its reason in a comment right above it in the SDC.
        would ask its tree to reach the ``apb_clk`` flops within one core
        period. Sign-off holds ``scan_en`` by case analysis, so the
        constraint is read only outside ``signoff run``.
-   * - ``set_false_path -setup`` from ``scan_in*`` to ``apb_clk``
+   * - ``set_max_delay`` of two core periods from ``scan_in*`` to ``apb_clk``
      - top flow, ``func``, ``bist``
      - ``scan_in[15]`` feeds the ``apb_clk`` flops at the head of its
        chain. With ``scan_en`` low no scan input is selected, and ``shift``
-       times these links at the tester clock. The crossing's bound counts
-       the input from the mean ``clk`` arrival plus the scan budget, which
-       left about 95 ps for the input buffer and its wire (-10.5 ps in
-       sign-off of ``top-route-9``). The hold check stays.
+       times these links at the tester clock. The crossing's bound of one
+       period counts the input from the mean ``clk`` arrival plus the scan
+       budget, which left about 95 ps for the input buffer and its wire
+       (-10.5 ps in sign-off of ``top-route-9``). The longer bound replaces
+       a false path, which left the crossing unbounded. The hold check
+       stays.
    * - ``set_case_analysis`` on ``scan_en``
      - all levels and modes
      - Holds the scan mode of each sign-off mode, as in Modes above.

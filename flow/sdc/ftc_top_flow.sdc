@@ -98,14 +98,15 @@ if { ![info exists ::env(SIGNOFF_MODE)] && ![info exists ::SIGNOFF_MODE] } {
   set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_clk]
 }
 
-# Leave the scan inputs out of the bound into apb_clk
+# Give the scan inputs two core periods into apb_clk
 # scan_in[15] feeds the apb_clk flops at the head of its chain. With scan_en
 # low (func and bist hold it by case analysis) no scan input is selected, and
-# the shift mode times these links at the tester clock. The bound counts the
-# input from the mean clk arrival plus its 30% budget, which left about
-# 95 ps for the input buffer and its wire; sign-off of top-route-9 read
-# -10.5 ps there. Hold stays checked.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks apb_clk]
+# the shift mode times these links at the tester clock. The crossing's bound
+# counts the input from the mean clk arrival plus its 30% budget, which left
+# about 95 ps for the input buffer and its wire (-10.5 ps in sign-off of
+# top-route-9). A false path would leave the crossing unbounded, so these
+# inputs keep a bound, of two periods. Hold stays checked.
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
 
 # Tighten the repair where routing is known to cost more
 # Buffers driving 20 to 50 of the cutter's mux inputs reached 0.36 to 0.40 ns
