@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 readers who had no part in it, and fixed. Rows R1 to R12 are their findings.
 Rows S1 to S6 come from a second reading of the fixed plan, rows S7 to S9
 from runs of the testbench. Rows F1 to
-F3 were found while the specification was written, and rows F4 to F8 in
+F3 were found while the specification was written, and rows F4 to F10 in
 layout runs. Every fix is part of the
 specification. A test marked planned has not been run yet. Results are from the top
 bench under the signoff bench check, on the RTL of the landing commit.
@@ -372,3 +372,34 @@ bench under the signoff bench check, on the RTL of the landing commit.
        the 33 buffers: no clock-gate enable of the history among the misses
        (-49.0 ps on ``top-route-8``); the level's worst is -3.6 ps on one
        report register, behind a buffer of the repair round's first form
+   * - F9
+     - medium
+     - The three flops of each reset synchronizer are scan flops on the top
+       chains. The bench raises ``scan_en`` for two cycles early in the
+       power-up reset, so in the gate-level run of the routed top (with the
+       partitions as RTL) the chains shift random bits into
+       ``u_core_reset`` and ``core_rst_n`` rises for a cycle while ``rst_n``
+       is still low. The sequencer leaves reset for that cycle, and its
+       assertion that a window arrives three edges after its probe's issue
+       fails. On silicon every partition flop shifts too, so the release
+       changes no state that the reset does not clear afterwards, but the
+       pin loses control of the core reset during shift, which pattern
+       generation expects.
+     - None yet. The stitching should leave the reset synchronizers off the
+       chains (or give them a bypass under ``scan_en``), which needs the top
+       placed again.
+     - run, fails (a listed miss): sign-off gate-level run ``reset_core`` of
+       the routed top, random initial states 1 and 3, on ``top-route-9``
+   * - F10
+     - medium
+     - The clock trunk runs on M6 and M7 at 0.16 um, and the kit asks for
+       0.072 um beside any wire wider than 0.033 um. The incremental
+       detailed route of the routed repair round left signal wires at
+       0.032 um beside the trunk's via landings, which the router's own
+       check accepted and sign-off's checker did not (7 markers on one net
+       in the round's first form, 2 on two nets in its committed form).
+     - A scripted stage after the hold swaps (``eco_reroute.tcl``) lists
+       the signal nets with a wire, patch or landing within 0.072 um of a
+       trunk shape on the DEF, gives them a rule with that spacing on M6
+       and M7, and routes them again, looking once more afterwards.
+     - run: sign-off routing check of ``top-route-9``

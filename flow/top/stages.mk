@@ -19,7 +19,9 @@ top-route:
 # nets alone are routed again (eco_slew.tcl). Then repair the
 # routed setup misses by SLVT swaps in bulk, and the hold misses by listed Vt
 # swaps (LVT to RVT where setup allows), both on the detailed route of the
-# slew round, since a swap keeps every wire. Synthesis and placement map to
+# slew round, since a swap keeps every wire. Last, route again the signal
+# nets that ended closer to the clock trunk's wide wires than the kit's
+# spacing table allows (eco_reroute.tcl). Synthesis and placement map to
 # LVT and RVT only, and the swaps may take up to 15% of the cells, against
 # the 32% limit.
 TOP_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
@@ -44,7 +46,9 @@ top-eco:
 	cp $(TOP_RESULTS)/5_4_hold_swaps.txt $(TOP_RESULTS)/5_5_hold_swaps.txt
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_hold_swaps $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_4_eco FTC_ECO_STAGE=5_5_hold FTC_ECO_SWAPS=$(TOP_RESULTS)/5_5_hold_swaps.txt)
-	cp $(TOP_RESULTS)/5_5_hold.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_reroute $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_5_hold FTC_ECO_STAGE=5_6_reroute)
+	cp $(TOP_RESULTS)/5_6_reroute.odb $(TOP_RESULTS)/5_route.odb
 
 # Mend slew, setup and hold with sizes and buffers, and route the level
 # again from the updated guides, ahead of top-eco's swaps. On top-route-7 the
