@@ -349,7 +349,18 @@ dict for {net_name entries} $groups {
     insert_buffer -buffer_cell $wire_buffer -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $name -net_name ${name}_net
-    set loads [get_pins -of_objects [get_cells $name] -filter "direction==input"]
+    # The buffer takes a number after the given name, so find it as the
+    # new driver of the loads
+    set buffer ""
+    foreach net_pin [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]]] {
+      if { [get_property $net_pin direction] == "output" } {
+        set buffer [get_cells -of_objects $net_pin]
+      }
+    }
+    if { $buffer eq "" || ![string match "*${name}*" [get_full_name $buffer]] } {
+      error "ECO: the buffer $name for net $net_name was not found"
+    }
+    set loads [get_pins -of_objects $buffer -filter "direction==input"]
   }
   if { [llength $path] > 0 } {
     puts [format "ECO: net %s, %d of its loads up to %.0f ps, %d buffers over %.1f um around a partition" $net_name [llength $pins] $worst \
