@@ -76,3 +76,5 @@ top,cts,-96.7,,4.0,,,,top-route-9 (flow timing; 6103 hold buffers in the tree's 
 top,grt,-37.0,,-14.0,0,,,top-route-9 (flow timing; hold includes 22 ps of flow-only margin at the line registers)
 top,route,-60.1,-5255.4,-12.7,,0,,top-route-9 (flow timing on the extracted detailed route; no router violation)
 top,eco,-10.5,,-1.9,,7,,top-route-9 trial 2 (repair round with repair_design then 1509 SLVT and 246 RVT swaps; sign-off; 7 routing markers from sign-off)
+top,eco,2.6,,0.1,,2,,top-route-9 trial 4 (repair round with straight-line wire buffers then 1503 SLVT and 238 RVT swaps; sign-off setup at SS and hold at FF, func; 2 routing markers from sign-off; 10 slew pins)
+top,eco,-57.5,,-14.2,,0,,top-route-9 trial 6 (repair round with buffers around the partitions; flow timing on its own extraction before the SLVT swaps; 0 slew pins)

@@ -81,19 +81,40 @@ Four trials, in order:
        first pass, 3,565, 1,830, 1,451, 1,174, 1,058 and 1,010 after the
        next six, most of them M6 shorts. Stopped after 50 minutes.
    * - 4: as 3, on the full layer range
-     - The same edits (179 wire buffers, 33 larger drivers, the clock and
-       partition-output buffers, no leaf delay), nets on every layer
+     - The same edits (33 larger drivers, the clock and partition-output
+       buffers, no leaf delay), nets on every layer
      - Detailed route 7,530, 258, 114, 10 and 0 violations in five passes.
        On the round's own extraction: 10 pins over the slew limit (62
-       before), worst 0.77 ns at the input of a new wire buffer that the
-       legalizer had moved off its line, and setup -74.5 ps in the flow
-       before any SLVT swap (-172.2 ps in trial 2). Stopped at the SLVT
-       round at the end of the session; not carried to sign-off
+       before), worst 0.77 ns, and setup -74.5 ps in the flow before any
+       SLVT swap (-172.2 ps in trial 2). Carried through 1,503 SLVT and
+       238 listed hold swaps to a final stage and a whole ``signoff run``
+       (below)
+   * - 5: buffers around the partitions
+     - As 4, but a net whose straight line crosses a partition gets its
+       buffers along the shortest way around it, at most 80 um apart. The
+       10 pins of trial 4 lie on nets from the west column to the channel
+       east of the sequencer: no top wire can cross the sequencer from west
+       to east (the partitions take M1 to M6, and M7 runs north to south),
+       so each went 310 um around it on M2 and M3, and its buffer, placed
+       on the straight line inside the sequencer, was legalized at the far
+       edge
+     - 219 buffers asked for, at most 8.4 um of legalization. Detailed
+       route 7,349 to none in five passes; 6 pins over the slew limit on
+       the round's extraction, worst 0.47 ns. These showed the round's
+       naming fault: ``insert_buffer`` appends a number to the given name,
+       so the lookup of each new buffer by its name found nothing, and
+       every net that needed more than one buffer got only the one nearest
+       its loads, in trials 3 to 5 alike (235 um of wire ahead of it
+       here). Stopped in its reroute stage
+   * - 6: as 5, with the chain fixed
+     - Each new buffer is found as the new driver of the loads, and the
+       next one is placed ahead of it
+     - See below
 
-The committed round is trial 4's. The constraints no longer bound the
-inputs from ``scan_in`` into ``apb_clk`` in ``func`` and ``bist``, where no
-scan input is selected (see the Constraints document, Exceptions); trial 2's
-sign-off was not repeated with that.
+Trials 2 to 4 were judged under a false path from ``scan_in`` into
+``apb_clk``, which sign-off's ``constrained`` check rejects, since it leaves
+a crossing unbounded. Those inputs now have a bound of two core periods
+(see the Constraints document, Exceptions).
 
 Sign-off of trial 2
 -------------------
@@ -165,6 +186,49 @@ The history's clock-gate enables, -49.0 ps in flat timing on
 than 1 kohm of wire inside the partition now drives one buffer beside its
 pin (design review F8). Skew across levels is 98.7 ps, 1.3 ps under the
 limit.
+
+Sign-off of trial 4
+-------------------
+
+A whole ``signoff run`` of trial 4's final stage (with ``--record``) was
+stopped during the DRC deck, after 87 of its 245 windows, to free memory
+for the next trial, so ``drc``, ``levels`` and ``record`` have no verdict
+from it:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, equiv, grid, crossings, parasitics,
+         corners, macros, rtl, exceptions, clocks, sdc, lvs
+   FAIL  slack        setup +2.6 ps at SS, hold +0.1 ps at FF (func); fails only on its pending row
+   FAIL  constrained  crossings/func and crossings/bist: clk to apb_clk, no bound on the
+                      paths to u_apb/tbl_data[1]/SI (the false path from scan_in)
+   OPEN  electrical   10 pins over the slew limit at SS (8 at TT and FF), worst
+                      wire_slew_16919440/A 0.754 ns
+   OPEN  routing      2 M6 spacing markers, clk_trunk_1_net beside
+                      u_lane_status_pipe/wire_slew_112_net19382, clk_trunk_u_seq_0_net beside net12110
+   OPEN  bench, coverage, mutants, power, ir   the workload rate (84.1%)
+   OPEN  gatesim      21 of 24: workload on both netlists, and reset_core on the routed
+                      netlist from random initial states 1 and 3
+
+The ``reset_core`` miss is new, since no earlier top run had the gate-level
+check. The sequencer's assertion that a window arrives three edges after its
+probe's issue fails at 4.0 ns, while the bench raises ``scan_en`` inside the
+power-up reset. The flops of ``u_core_reset`` are scan flops on the top
+chains, so the shift releases ``core_rst_n`` for a cycle while ``rst_n`` is
+low, and the sequencer, simulated as RTL, leaves reset for that cycle
+(design review F9). The synthesized netlist has no chains and passes.
+
+The own checks on trial 4 read setup -0.4 ps in flat timing at SS (``func``
+and ``bist``), hold +0.1 ps at FF, insertion 547.7 ps, skew 98.8 ps, SLVT
+3.8% (1,503 of 40,063 cells), and all 16 chains flushed.
+
+The two routing markers are signal wires at 0.032 um beside the trunk's via
+landings on M6, where the kit asks for 0.072 um beside a wire wider than
+0.033 um (design review F10). ``trunk_spacing.py``, run on the DEF of the
+final stage, lists exactly those two nets, and on trial 2's DEF the one net
+of its 7 markers. ``make top-eco`` now ends with ``eco_reroute.tcl``, which
+gives such nets a rule with the wide spacing on M6 and M7 and routes them
+again.
 
 DRC and what was not checked
 ----------------------------
