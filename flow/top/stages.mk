@@ -21,7 +21,8 @@ top-route:
 # swaps (LVT to RVT where setup allows), both on the detailed route of the
 # slew round, since a swap keeps every wire. Last, route again the signal
 # nets that ended closer to the clock trunk's wide wires than the kit's
-# spacing table allows (eco_reroute.tcl). Synthesis and placement map to
+# spacing table allows (eco_reroute.tcl), and apply the few swaps that
+# sign-off of the routed level still asked for (eco_last_swaps.txt). Synthesis and placement map to
 # LVT and RVT only, and the swaps may take up to 15% of the cells, against
 # the 32% limit.
 TOP_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
@@ -48,7 +49,9 @@ top-eco:
 	  FTC_ECO_SOURCE=5_4_eco FTC_ECO_STAGE=5_5_hold FTC_ECO_SWAPS=$(TOP_RESULTS)/5_5_hold_swaps.txt)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_6_reroute $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_5_hold FTC_ECO_STAGE=5_6_reroute)
-	cp $(TOP_RESULTS)/5_6_reroute.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_7_last_swaps $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_6_reroute FTC_ECO_STAGE=5_7_last FTC_ECO_SWAPS=$(CURDIR)/flow/top/eco_last_swaps.txt)
+	cp $(TOP_RESULTS)/5_7_last.odb $(TOP_RESULTS)/5_route.odb
 
 # Mend slew, setup and hold with sizes and buffers, and route the level
 # again from the updated guides, ahead of top-eco's swaps. On top-route-7 the
