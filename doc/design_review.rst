@@ -389,7 +389,9 @@ bench under the signoff bench check, on the RTL of the landing commit.
        chains (or give them a bypass under ``scan_en``), which needs the top
        placed again.
      - run, fails (a listed miss): sign-off gate-level run ``reset_core`` of
-       the routed top, random initial states 1 and 3, on ``top-route-9``
+       the routed top, random initial states 1 and 3, on ``top-route-9``,
+       trial 4. It passed on trial 6's netlist, whose chains hold other
+       bits at that cycle, so the hazard stays open
    * - F10
      - medium
      - The clock trunk runs on M6 and M7 at 0.16 um, and the kit asks for
@@ -402,4 +404,6 @@ bench under the signoff bench check, on the RTL of the landing commit.
        the signal nets with a wire, patch or landing within 0.072 um of a
        trunk shape on the DEF, gives them a rule with that spacing on M6
        and M7, and routes them again, looking once more afterwards.
-     - run: sign-off routing check of ``top-route-9``
+     - run, passes: sign-off routing check of ``top-route-9``, trial 6
+       (one net routed again, beside a region tap's trunk wire on M7, and no
+       marker left)

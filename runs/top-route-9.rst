@@ -108,8 +108,12 @@ Four trials, in order:
        here). Stopped in its reroute stage
    * - 6: as 5, with the chain fixed
      - Each new buffer is found as the new driver of the loads, and the
-       next one is placed ahead of it
-     - See below
+       next one is placed ahead of it: 219 wire buffers on the nets of 273
+       load pins over 256 ps (72 nets around a partition), 33 larger
+       drivers, one local clock buffer, 33 partition-output buffers
+     - Detailed route 7,447, 262, 142, 15 and 0 violations in five passes.
+       On the round's own extraction no pin over the slew limit (62
+       before) and setup -57.5 ps in the flow before the SLVT swaps
 
 Trials 2 to 4 were judged under a false path from ``scan_in`` into
 ``apb_clk``, which sign-off's ``constrained`` check rejects, since it leaves
@@ -230,9 +234,88 @@ of its 7 markers. ``make top-eco`` now ends with ``eco_reroute.tcl``, which
 gives such nets a rule with the wide spacing on M6 and M7 and routes them
 again.
 
-DRC and what was not checked
-----------------------------
+Trial 6
+-------
 
-The DRC deck was not run on ``top-route-9``. The bench-dependent checks
-(bench, coverage, mutants, gate-level runs, power, IR drop) were not run on
-this layout, and there is no recorded ``signoff run`` of the top.
+After the round, 1,405 SLVT swaps took the flow's setup from -57.5 to
++5.8 ps, and 243 listed LVT-to-RVT swaps mended hold. The reroute stage
+found one net beside the trunk (``wire_slew_1_net19271``, on M7 beside
+``clk_trunk_clk_region_5_tap_net``); routed again with the wide spacing, the
+detailed router went from 28 violations to none in four passes, and the
+second look found no net within 0.072 um of a trunk shape.
+
+The recorded ``signoff run`` of trial 6 (whole, ``--record``, 61 minutes at
+ten cores) ended FAIL on slack alone:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, equiv, grid, crossings, parasitics,
+         electrical, corners, macros, rtl, exceptions, clocks, constrained, sdc,
+         routing, lvs, drc (245 of 1,225 windows)
+   FAIL  slack        setup -17.4 ps at SS (func, bist), u_seq/probe_slot2[3] to
+                      u_cutter/line2_q[32]; 1 of 15,874 endpoints; hold +0.07 ps at FF
+   OPEN  bench, coverage, mutants, power, ir, goals   the workload rate (84.1%)
+   OPEN  gatesim      22 of 24: only workload, on both netlists
+   OPEN  levels       the lane's and the sequencer's recorded runs end OPEN
+
+The miss runs from the sequencer's ``probe_slot2[3]`` through its pin
+buffer into the cutter's select decode (a NOR2x2 and an AND3x1 of LVT
+driving 15 and 11 loads, then a buffer tree) to the line registers, which
+sit behind the cutter's own clock gate. The flow's own timing had read
++5.8 ps after the SLVT round. Flat timing read -20.6 ps on the same
+endpoint. ``reset_core`` passed at gate level on this netlist, so the hazard
+of design review F9 shows only from some initial states.
+
+Trial 6 with the last swaps
+---------------------------
+
+Eight listed swaps to SLVT on that decode and its buffers
+(``flow/top/eco_last_swaps.txt``, the last step of ``make top-eco``) need no
+new wire. On that stage sign-off reads setup +6.4 ps at SS and hold
++0.07 ps at FF in every mode, and flat timing +3.0 ps and +0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 4
+     - Trial 6
+     - Trial 6, last swaps
+   * - Setup, SS (sign-off)
+     - +2.6 ps
+     - -17.4 ps, 1 endpoint
+     - +6.4 ps
+   * - Hold, FF (sign-off)
+     - +0.1 ps
+     - +0.07 ps
+     - +0.07 ps
+   * - Pins over the slew limit, SS
+     - 10 (worst 0.754 ns)
+     - 0
+     - 0
+   * - Routing markers
+     - 2 (M6, beside the trunk)
+     - 0
+     - 0
+   * - Flat setup, SS / hold, FF
+     - -0.4 / +0.1 ps
+     - -20.6 / +0.1 ps
+     - +3.0 / +0.1 ps
+   * - Insertion, skew across levels
+     - 547.7 ps, 98.8 ps
+     - 546.3 ps, 97.8 ps
+     - as trial 6
+   * - SLVT share
+     - 3.8% (1,503)
+     - 3.5% (1,405 of 40,103)
+     - 3.5% (1,413)
+
+What was not checked
+--------------------
+
+The bench-dependent checks fail on the workload rate at every level (design
+review S8), so no run of the top can end better than OPEN. The DRC deck runs
+on 245 sampled windows of 1,225. Trials 2 and 4 were not checked by the DRC
+deck in full, and trial 5 was stopped. The whole recorded run on the stage
+with the last swaps is described in the README (Targets and measured
+figures).
