@@ -294,7 +294,8 @@ bench under the signoff bench check, on the RTL of the landing commit.
        wires themselves, but they move the window and the merged hit one
        edge later in the sequencer's pipeline, which changes the
        sequencer's RTL and layout, and were not added.
-     - run, fails (a listed miss): ``top-route-6`` at global route (11
+     - run, passes: sign-off ``electrical`` of ``top-route-9``, trial 6.
+       Earlier runs failed: ``top-route-6`` at global route (11
        north lane pins over the limit against 312, but 140 repeater inputs,
        since the rising wires still run mostly through the channels), flat
        timing of ``top-route-5`` (-147.8 ps into lane 3). On
@@ -303,7 +304,9 @@ bench under the signoff bench check, on the RTL of the landing commit.
        ``top-route-7``), and the ten worst misses in flat timing are
        no longer into a lane's window. ``top-route-9`` added a routed
        repair round: 30 pins over the limit after its trial with the stock
-       ``repair_design``; the committed round was not signed off
+       ``repair_design``, 10 with buffers on the straight line from the
+       driver, and none in sign-off of trial 6, whose buffers go around a
+       partition where the straight line crosses one
    * - F5
      - medium
      - The clock trunk's non-default rule is 0.064 um wide on M6 and M7,
