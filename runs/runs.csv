@@ -79,4 +79,4 @@ top,eco,-10.5,,-1.9,,7,,top-route-9 trial 2 (repair round with repair_design the
 top,eco,2.6,,0.1,,2,,top-route-9 trial 4 (repair round with straight-line wire buffers then 1503 SLVT and 238 RVT swaps; sign-off setup at SS and hold at FF, func; 2 routing markers from sign-off; 10 slew pins)
 top,eco,-57.5,,-14.2,,0,,top-route-9 trial 6 (repair round with buffers around the partitions; flow timing on its own extraction before the SLVT swaps; 0 slew pins)
 top,eco,-17.4,-17.4,0.07,,0,,top-route-9 trial 6 (then 1405 SLVT and 243 RVT swaps and one net routed again beside the trunk; recorded sign-off; DRC passes)
-top,eco,6.4,,0.07,,0,,top-route-9 trial 6 with the eight listed last swaps (sign-off)
+top,eco,6.4,,0.07,,0,,top-route-9 trial 6 with the eight listed last swaps (recorded sign-off, OPEN; DRC passes)

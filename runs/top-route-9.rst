@@ -310,12 +310,28 @@ new wire. On that stage sign-off reads setup +6.4 ps at SS and hold
      - 3.5% (1,405 of 40,103)
      - 3.5% (1,413)
 
+Sign-off of the final stage
+---------------------------
+
+The whole recorded ``signoff run`` of trial 6 with its last swaps (63
+minutes at ten cores) ends OPEN:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, equiv, grid, crossings, parasitics,
+         electrical, slack, corners, macros, rtl, exceptions, clocks, constrained, sdc,
+         routing, lvs, drc (245 of 1,225 windows)
+   OPEN  bench, coverage, mutants, power, ir, goals   the workload rate (84.1%)
+   OPEN  gatesim      22 of 24: only workload, on both netlists
+   OPEN  levels       the lane's and the sequencer's recorded runs end OPEN
+   figures: setup_slack_ns=0.006448 hold_slack_ns=6.9e-05 cell_area_um2=6311.2
+            wire_length_um=6.0921e+05 timed_endpoints=48028 exceptions=14
+   SIGNOFF OPEN ftc_top (not signed off): 21 passed
+
 What was not checked
 --------------------
 
 The bench-dependent checks fail on the workload rate at every level (design
 review S8), so no run of the top can end better than OPEN. The DRC deck runs
 on 245 sampled windows of 1,225. Trials 2 and 4 were not checked by the DRC
-deck in full, and trial 5 was stopped. The whole recorded run on the stage
-with the last swaps is described in the README (Targets and measured
-figures).
+deck in full, and trial 5 was stopped.

@@ -20,11 +20,12 @@ GDS on the final views of both partitions and merged with their layouts.
 Its latest state is `top-route-9`, trial 6: the routed repair round of
 `make top-eco` (wire buffers, taken around a partition where the straight
 line crosses one), SLVT and hold swaps, a reroute of the nets left too
-close to the clock trunk, and listed last swaps. The recorded `signoff run`
-of trial 6 before its last swaps passed `equiv`, `rtl`, `clocks`,
-`electrical`, `routing`, `constrained` and 13 other checks, and missed
-setup by 17.4 ps on one endpoint, which the eight listed swaps answer (see
-`runs/top-route-9.rst` for the run after them).
+close to the clock trunk, and eight listed last swaps. Its recorded
+`signoff run` also ends OPEN, with 21 checks passed, `drc` (on the deck's
+245 sampled windows), `lvs`, `equiv`, `slack` (+6.4 ps setup, +0.07 ps
+hold), `electrical` and `routing` among them: the top, too, fails only the
+bench-dependent checks, and `levels`, since neither partition's run is a
+PASS.
 What is open is listed below and in `signoff/pending`.
 
 ![Routed top, run top-route-9](runs/top-route-9.png)
@@ -47,7 +48,7 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-9`, trial 6: +6.4 ps in `signoff run` after the eight listed last swaps (-17.4 ps on one endpoint before them, in the recorded run), after 1,405 SLVT swaps; +3.0 ps in flat timing. `top-route-8`: +10.1 ps | `top-route-9`, `top-route-8` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-9`, trial 6: +6.4 ps in the recorded `signoff run` after the eight listed last swaps (-17.4 ps on one endpoint before them), after 1,405 SLVT swaps; +3.0 ps in flat timing. `top-route-8`: +10.1 ps | `top-route-9`, `top-route-8` |
 | Hold at FF, top | 0 ps | `top-route-9`, trial 6: +0.07 ps in `signoff run` (a scan link in the APB block), after 243 listed RVT swaps; +0.1 ps in flat timing. `top-route-8`: +0.03 ps | `top-route-9`, `top-route-8` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
@@ -166,8 +167,8 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
 - The top (`top-route-9`, trial 6 with its last swaps) meets setup, hold,
-  the electrical limits and the routing checker in `signoff run`, and the
-  DRC deck passed on trial 6 (245 sampled windows). Its gate-level check
+  the electrical limits, the routing checker and the DRC deck (245 sampled
+  windows) in its recorded `signoff run`, which ends OPEN. Its gate-level check
   fails only on the workload rate, but trial 4's routed netlist failed
   `reset_core` from two random initial states: the reset synchronizers'
   flops are on the scan chains, so the bench's `scan_en` pulse inside the
