@@ -124,6 +124,7 @@ checks-bad-cases:
 	$(call expect_fail,$(call check_env,lane) FTC_CASE=$(CASES)/cells_slvt_swap.tcl $(openroad_run) scripts/cells_and_channels.tcl,$(CASES_OUT)/cells_slvt_swap.log,40% of the cells on SLVT)
 	$(call expect_fail,$(call check_env,lane) FTC_NETLIST_LANE=$(CASES)/scan_broken_chain.v python3 scripts/scan_chains.py,$(CASES_OUT)/scan_chains_broken.log,scan trace of a broken chain)
 	$(call expect_fail,$(call check_env,lane) FTC_NETLIST_LANE=$(CASES)/scan_sync_end.v python3 scripts/scan_chains.py,$(CASES_OUT)/scan_chains_sync_end.log,scan chain ending on a synchronizer)
+	$(call expect_fail,$(call check_env,top) FTC_NETLIST_TOP=$(CASES)/scan_reset_sync_chained.v FTC_NETLIST_LANE=$(CASES)/no_partition.v FTC_NETLIST_SEQ=$(CASES)/no_partition.v python3 scripts/scan_chains.py,$(CASES_OUT)/scan_chains_reset_sync.log,reset synchronizer flop on a chain)
 	$(call expect_fail,$(call check_env,lane) FTC_NETLIST_LANE=$(CASES)/scan_broken_chain.v FTC_OUT=$(CASES_OUT)/scan_shift python3 scripts/scan_shift/run.py,$(CASES_OUT)/scan_shift_broken.log,scan shift through a broken chain)
 	$(call expect_fail,FLOW_HOME=$(FLOW_HOME) FTC_CASE=$(CASES)/four_state_core_reset_left_out.svh FTC_OUT=$(CASES_OUT)/four_state scripts/four_state/run.sh,$(CASES_OUT)/four_state_reset_left_out.log,four-state run without the core reset)
 	@echo "== checks-bad-cases: every bad case was caught"

@@ -43,6 +43,15 @@ def first_stage_pattern(rtl="rtl"):
     return re.compile(rf"(^|[./])({'|'.join(choices)})(\W|$)")
 
 
+def reset_stages(level, rtl="rtl"):
+    """Names of the level's reset synchronizers, from its RTL"""
+    path = os.path.join(rtl, f"ftc_{level}.sv")
+    if not os.path.isfile(path):
+        return None
+    with open(path) as file:
+        return re.findall(r"^\s*ftc_reset_sync\s+(\w+)\s*\(", file.read(), re.M)
+
+
 class Connections:
     """Loads of every net bit of one module, with assigned bits merged"""
 
@@ -194,6 +203,28 @@ class Tracer:
                 count += 1
         return count
 
+    def scan_flops(self, module_name, prefix=""):
+        """Every scan flop below a module: (full name, instance, module name)"""
+        found = []
+        for instance in self.modules[module_name].instances:
+            if instance.cell in self.modules:
+                found.extend(self.scan_flops(instance.cell, f"{prefix}{instance.name}/"))
+            elif is_scan_flop(instance.cell):
+                found.append((f"{prefix}{instance.name}", instance, module_name))
+        return found
+
+    def tied_low(self, module_name, instance, pin):
+        """Whether a pin is held at 0 by a tie cell or a constant"""
+        connections = self.connected(module_name)
+        bits = instance.pins.get(pin, [])
+        if len(bits) != 1:
+            return False
+        net = connections.find(bits[0])
+        if net == "1'b0":
+            return True
+        return any(other.cell.startswith("TIELO") and name == "L"
+                   for other, name in connections.loads.get(net, []))
+
     def plain_flops(self, module_name):
         found = []
         for instance in self.modules[module_name].instances:
@@ -259,9 +290,36 @@ def main():
     else:
         print(f"PASS  chains: {len(found)} chains from scan_in to scan_out")
 
-    # Check that every flop is a scan flop on one chain
-    total = tracer.flop_count(design)
+    # Find the reset synchronizers' flops, which stay off the chains with
+    # SE and SI tied low, so that scan_en cannot release a reset
+    syncs = reset_stages(level)
+    if syncs is None:
+        print(f"FAIL  reset synchronizers: no RTL file for {design}")
+        return 1
     chained = [name for chain in found for name in chain["flops"]]
+    every_flop = tracer.scan_flops(design)
+    reset_flops = [(name, instance, module) for name, instance, module in every_flop
+                   if re.match(rf"({'|'.join(syncs)})[./]stage_q\[\d+\]", name)] if syncs else []
+    on_chains = sorted(set(chained) & {name for name, _, _ in reset_flops})
+    untied = [name for name, instance, module in reset_flops if name not in on_chains
+              and not (tracer.tied_low(module, instance, "SE") and tracer.tied_low(module, instance, "SI"))]
+    figures = f"{len(reset_flops)} flops in {len(syncs)} synchronizers"
+    if not syncs:
+        print(f"PASS  reset synchronizers: none in {design}")
+    elif len(reset_flops) != 3 * len(syncs):
+        print(f"FAIL  reset synchronizers: {figures}, not {3 * len(syncs)}")
+        failures += 1
+    elif on_chains:
+        print(f"FAIL  reset synchronizers: {figures}, {len(on_chains)} on chains ({', '.join(on_chains[:4])})")
+        failures += 1
+    elif untied:
+        print(f"FAIL  reset synchronizers: {figures}, SE or SI not tied low on {', '.join(untied[:4])}")
+        failures += 1
+    else:
+        print(f"PASS  reset synchronizers: {figures}, all off the chains with SE and SI tied low")
+
+    # Check that every other flop is a scan flop on one chain
+    total = tracer.flop_count(design) - len(reset_flops) + len(on_chains)
     plain = tracer.plain_flops(design)
     figures = f"{len(chained)} of {total} scan flops on chains, {len(plain)} flops without scan"
     if len(chained) != total or len(set(chained)) != len(chained) or plain:

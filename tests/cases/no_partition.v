@@ -1,0 +1,1 @@
+// Partition left out of a top-level case

@@ -108,7 +108,7 @@ and `top-route-9`.
 | `make LEVEL-flat-timing` | Setup and hold in `func`, `shift` and `bist` at SS and FF, one session each, with the partitions' netlists and parasitics read under the top | no negative slack |
 | `make LEVEL-clock-tree` | Clock arrival at every register from the level's clock pin at SS | top 595 ps, skew 100 ps; partition 220 ps, skew 40 ps |
 | `make LEVEL-cells` | SLVT share, utilization, and the channels between partitions | 32%; 54% within 5 points in a partition; 12 um |
-| `make LEVEL-scan-chains` | Chains traced from `scan_in` to `scan_out` through the partitions | 2, 7 and 16 chains, the top's within 15%; no chain ends on a synchronizer's first stage |
+| `make LEVEL-scan-chains` | Chains traced from `scan_in` to `scan_out` through the partitions | 2, 7 and 16 chains, the top's within 15%; no chain ends on a synchronizer's first stage; the reset synchronizers' flops off the chains with `SE` and `SI` tied low |
 | `make LEVEL-scan-shift` | Verilator run of the final netlist that shifts a pattern through every chain | the pattern leaves each chain after its traced length |
 | `make four-state` | Icarus run of the top through both resets | no control output unknown after reset |
 
