@@ -612,6 +612,15 @@ race between the two trees. No chain ends on the first stage of a
 synchronizer, so that a metastable node never drives a scan output. A scan
 shift simulation flushes every chain.
 
+The twelve flops of the four reset synchronizers are scan cells, but they
+stay off the chains, with ``SE`` and ``SI`` tied low. On a chain they would
+take chain bits whenever ``scan_en`` is high, and a synchronized reset could
+then rise for a cycle while its reset pin is still low (design review F9).
+Off the chains, each synchronized reset follows its pin during shift and
+capture as well, three edges late. The routed top gets this from its own
+stage of the routed repair, after the stitching, so the chains are each up
+to six flops shorter than stitched.
+
 Floorplan
 ---------
 
@@ -904,3 +913,18 @@ budgets, including ``scan_en``, is set out in its section Partition budgets.
 The top's own ports are budgeted from the mean clock arrival as well:
 segment and fetch 320 ps, report 445 ps and APB 2.0 ns, with 25 ps of setup
 and 8 ps of hold uncertainty, 5% OCV and 10% on the typical-only SRAM views.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3b260d4``. Every routed level (the lane of
+``lane-route-2``, the sequencer of ``seq-route-4`` and the top of
+``top-route-10``) is built from it, and sign-off's equivalence check of each
+routed netlist against this RTL passes. After the freeze, an RTL change needs
+a reason from a report, a review or a failing test, and it reopens the layout
+of every level that it touches. Changes to the routed levels are made as
+stages of the routed repair (``make top-eco``), on their databases.
+
+The one known miss that needs such a change is the workload rate (design
+review S8), and that needs a change of the plan first: more than one window
+a cycle, or a deeper history.

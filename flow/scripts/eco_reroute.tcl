@@ -12,7 +12,10 @@ set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "
 read_db $results/$source.odb
 set block [ord::get_db_block]
 
-create_ndr -name trunk_neighbour -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
+# Make the rule once, since a later stage can run on a database that has it
+if { [$block findNonDefaultRule trunk_neighbour] == "NULL" } {
+  create_ndr -name trunk_neighbour -width {M6 0.032 M7 0.032} -spacing {M6 0.072 M7 0.072}
+}
 set rule [$block findNonDefaultRule trunk_neighbour]
 set finder [file join [file dirname [info script]] trunk_spacing.py]
 

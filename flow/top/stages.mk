@@ -22,7 +22,9 @@ top-route:
 # slew round, since a swap keeps every wire. Last, route again the signal
 # nets that ended closer to the clock trunk's wide wires than the kit's
 # spacing table allows (eco_reroute.tcl), and apply the few swaps that
-# sign-off of the routed level still asked for (eco_last_swaps.txt). Synthesis and placement map to
+# sign-off of the routed level still asked for (eco_last_swaps.txt). Then
+# take the reset synchronizers' flops off the scan chains, tied low
+# (eco_reset_scan.tcl), and look for trunk neighbours once more. Synthesis and placement map to
 # LVT and RVT only, and the swaps may take up to 15% of the cells, against
 # the 32% limit.
 TOP_LATE_VT = ASAP7_USE_VT='LVT RVT SLVT' \
@@ -51,7 +53,13 @@ top-eco:
 	  FTC_ECO_SOURCE=5_5_hold FTC_ECO_STAGE=5_6_reroute)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_swaps.tcl RUN_LOG_NAME_STEM=5_7_last_swaps $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_6_reroute FTC_ECO_STAGE=5_7_last FTC_ECO_SWAPS=$(CURDIR)/flow/top/eco_last_swaps.txt)
-	cp $(TOP_RESULTS)/5_7_last.odb $(TOP_RESULTS)/5_route.odb
+	# The detailed route of a few nets still walks the whole level, so this
+	# stage gets twelve threads, pinned so that it repeats.
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reset_scan.tcl RUN_LOG_NAME_STEM=5_8_reset_scan $(TOP_LATE_VT) NUM_CORES=12 \
+	  FTC_ECO_SOURCE=5_7_last FTC_ECO_STAGE=5_8_reset_scan)
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_9_reroute $(TOP_LATE_VT) \
+	  FTC_ECO_SOURCE=5_8_reset_scan FTC_ECO_STAGE=5_9_reroute)
+	cp $(TOP_RESULTS)/5_9_reroute.odb $(TOP_RESULTS)/5_route.odb
 
 # Mend slew, setup and hold with sizes and buffers, and route the level
 # again from the updated guides, ahead of top-eco's swaps. On top-route-7 the
