@@ -80,3 +80,5 @@ top,eco,2.6,,0.1,,2,,top-route-9 trial 4 (repair round with straight-line wire b
 top,eco,-57.5,,-14.2,,0,,top-route-9 trial 6 (repair round with buffers around the partitions; flow timing on its own extraction before the SLVT swaps; 0 slew pins)
 top,eco,-17.4,-17.4,0.07,,0,,top-route-9 trial 6 (then 1405 SLVT and 243 RVT swaps and one net routed again beside the trunk; recorded sign-off; DRC passes)
 top,eco,6.4,,0.07,,0,,top-route-9 trial 6 with the eight listed last swaps (recorded sign-off, OPEN; DRC passes)
+top,eco,,,-4.3,,,,top-route-10 trial 1 (first chain load moved, which cut u_core_reset; sign-off stopped after equiv, crossings and hold failed)
+top,eco,6.4,,0.08,,0,,top-route-10 trial 2 (reset synchronizer flops off the chains, tied low and swapped to RVT, on top-route-9 trial 6 with its last swaps; recorded sign-off, OPEN; DRC passes)

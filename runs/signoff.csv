@@ -21,15 +21,15 @@ ftc_seq,setup_slack_ns,0.001331
 ftc_seq,synth_cells,68691
 ftc_seq,timed_endpoints,63181
 ftc_seq,wire_length_um,509842
-ftc_top,cell_area_um2,6311.22
+ftc_top,cell_area_um2,6311.74
 ftc_top,core_area_um2,113678
 ftc_top,die_area_um2,115229
 ftc_top,excepted_endpoints,960
 ftc_top,exceptions,14
-ftc_top,hold_slack_ns,6.9e-05
+ftc_top,hold_slack_ns,7.5e-05
 ftc_top,max_delays_ns,2.6667
 ftc_top,period_ns,0.8889
-ftc_top,setup_slack_ns,0.006448
+ftc_top,setup_slack_ns,0.006447
 ftc_top,synth_cells,26294
-ftc_top,timed_endpoints,48028
-ftc_top,wire_length_um,609210
+ftc_top,timed_endpoints,47992
+ftc_top,wire_length_um,609168
