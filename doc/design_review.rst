@@ -388,13 +388,19 @@ bench under the signoff bench check, on the RTL of the landing commit.
        changes no state that the reset does not clear afterwards, but the
        pin loses control of the core reset during shift, which pattern
        generation expects.
-     - None yet. The stitching should leave the reset synchronizers off the
-       chains (or give them a bypass under ``scan_en``), which needs the top
-       placed again.
-     - run, fails (a listed miss): sign-off gate-level run ``reset_core`` of
-       the routed top, random initial states 1 and 3, on ``top-route-9``,
-       trial 4. It passed on trial 6's netlist, whose chains hold other
-       bits at that cycle, so the hazard stays open
+     - A stage of the routed repair (``eco_reset_scan.tcl``) takes the
+       twelve flops off the chains: ``SE`` and ``SI`` tied low, the chain's
+       own branch behind each flop moved onto the net that fed it, and the
+       flops swapped to RVT. The branch is found past any hold or wire
+       buffer that also drives the next stage or the reset tree, since
+       moving such a buffer would cut the synchronizer (seen in the stage's
+       first form: sign-off's ``equiv`` and ``crossings`` failed). The swap
+       gives back the hold that the core reset's paths lose when the flop's
+       output sheds the chain's load (-4.3 ps at FF on that form). The scan
+       chain check fails on a reset synchronizer flop on a chain.
+     - run, passes: sign-off gate-level run ``reset_core`` of the routed top
+       from every random start, and ``equiv``, ``crossings`` and ``slack``,
+       on ``top-route-10``; the scan chain check and its bad case
    * - F10
      - medium
      - The clock trunk runs on M6 and M7 at 0.16 um, and the kit asks for

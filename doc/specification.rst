@@ -618,8 +618,8 @@ take chain bits whenever ``scan_en`` is high, and a synchronized reset could
 then rise for a cycle while its reset pin is still low (design review F9).
 Off the chains, each synchronized reset follows its pin during shift and
 capture as well, three edges late. The routed top gets this from its own
-stage of the routed repair, after the stitching, so the chains are each up
-to six flops shorter than stitched.
+stage of the routed repair, after the stitching, so four chains end one to
+six flops shorter than stitched (1,428 to 1,438 flops on ``top-route-10``).
 
 Floorplan
 ---------

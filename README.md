@@ -17,20 +17,22 @@ coverage, mutants, power and IR drop) fail, on the workload rate. The
 sequencer (`seq-route-4`) meets setup and hold by 1.3 and 0.5 ps after SLVT
 swaps on 30% of its cells and three listed Vt swaps. The top is routed to
 GDS on the final views of both partitions and merged with their layouts.
-Its latest state is `top-route-9`, trial 6: the routed repair round of
+Its latest state is `top-route-10`: the routed repair round of
 `make top-eco` (wire buffers, taken around a partition where the straight
 line crosses one), SLVT and hold swaps, a reroute of the nets left too
-close to the clock trunk, and eight listed last swaps. Its recorded
+close to the clock trunk, eight listed last swaps, and the reset
+synchronizers' flops taken off the scan chains. Its recorded
 `signoff run` also ends OPEN, with 21 checks passed, `drc` (on the deck's
-245 sampled windows), `lvs`, `equiv`, `slack` (+6.4 ps setup, +0.07 ps
+245 sampled windows), `lvs`, `equiv`, `crossings`, `slack` (+6.4 ps setup, +0.08 ps
 hold), `electrical` and `routing` among them: the top, too, fails only the
 bench-dependent checks, and `levels`, since neither partition's run is a
-PASS.
+PASS. The RTL is frozen at commit `3b260d4` (Specification, section RTL
+freeze).
 What is open is listed below and in `signoff/pending`.
 
-![Routed top, run top-route-9](runs/top-route-9.png)
+![Routed top, run top-route-10](runs/top-route-10.png)
 
-The routed top (run `top-route-9`): the sequencer in the west column, the
+The routed top (run `top-route-10`): the sequencer in the west column, the
 four lanes in a 2x2 block in the east, and the strip below them. The
 risers to the north lanes cross the south lanes on M7, north to south.
 
@@ -48,19 +50,19 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | met in `signoff run` in every mode; -104.0 ps routed before the SLVT swaps, -0.1 ps at output `scan_out[3]` before the three listed swaps | `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | met in `signoff run` (-0.006 ps on one scan link before the listed swaps) | `seq-route-4` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-9`, trial 6: +6.4 ps in the recorded `signoff run` after the eight listed last swaps (-17.4 ps on one endpoint before them), after 1,405 SLVT swaps; +3.0 ps in flat timing. `top-route-8`: +10.1 ps | `top-route-9`, `top-route-8` |
-| Hold at FF, top | 0 ps | `top-route-9`, trial 6: +0.07 ps in `signoff run` (a scan link in the APB block), after 243 listed RVT swaps; +0.1 ps in flat timing. `top-route-8`: +0.03 ps | `top-route-9`, `top-route-8` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-10`: +6.4 ps in the recorded `signoff run`, +3.0 ps in flat timing. `top-route-9`, trial 6: +6.4 ps after the eight listed last swaps (-17.4 ps on one endpoint before them), after 1,405 SLVT swaps | `top-route-10`, `top-route-9` |
+| Hold at FF, top | 0 ps | `top-route-10`: +0.08 ps in the recorded `signoff run`, +0.1 ps in flat timing. `top-route-9`, trial 6: +0.07 ps (a scan link in the APB block), after 243 listed RVT swaps | `top-route-10`, `top-route-9` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-9`, trial 6: 546.3 ps at most, 507.3 ps mean, skew 97.8 ps over 22,838 registers, flat on the routed netlists and parasitics (`make top-clock-tree`). `top-route-8`: 550.8 ps, 91.5 ps | `top-route-9`, `top-route-8` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-4`, `top-route-9` |
-| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-9` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 3.5% (`top-route-9`, trial 6 with its last swaps, 1,413 of 40,103 cells; 2.9% on `top-route-8`) | `lane-route-2`, `seq-route-4`, `top-route-9` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-10`: 546.3 ps at most, 507.3 ps mean, skew 97.8 ps over 22,838 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), as on `top-route-9`, trial 6. `top-route-8`: 550.8 ps, 91.5 ps | `top-route-10`, `top-route-8` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-4`, `top-route-10` |
+| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-10` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair, top 3.5% (`top-route-10`, 1,413 of 40,115 cells; 2.9% on `top-route-8`) | `lane-route-2`, `seq-route-4`, `top-route-10` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,438 traced on the routed top, 0.3% apart, with all 22,968 scan flops on chains and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-9`, trial 6; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-4`, `top-route-9` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,428 to 1,438 traced on the routed top, 0.7% apart, with all 22,956 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-10`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-4`, `top-route-10` |
 | Beat rate | at least 99% | 84.1% (the plan's single window a cycle bounds it, see `workload-2`) | top testbench `workload` (seed 1, commit `256a807`) |
 | Probe rate | at least 99% | 84.6% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -76,13 +78,13 @@ figure that involves them is an estimate.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The test command: signoff's lock, design and bench checks on each level, `signoff run --early` on each level, the lane through placement and the floorplan check with its bad case |
+| `.ci/run` | The test command: signoff's lock, design, bench and coverage checks on each level, `signoff run --early` on each level, the lane through placement and the floorplan check with its bad case |
 | `make lane-place`, `make seq-place` | Synthesis, floorplan and placement of a partition under `build/` |
 | `make lane-views`, `make seq-views` | The partition's LEF and Liberty, one corner a session |
 | `make top-place` | The top with the partitions as macros |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
 | `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt` |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`) and applies the swaps listed in `flow/top/eco_last_swaps.txt`; `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`), applies the swaps listed in `flow/top/eco_last_swaps.txt`, and takes the reset synchronizers' flops off the scan chains (`flow/scripts/eco_reset_scan.tcl`); `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
 | `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
@@ -100,8 +102,8 @@ check on a damaged input from `tests/cases/` and fails unless every check
 reports the damage, and `make top-scan-bad-case` shows the top's scan
 stitching stop on a partition chain that no top chain reaches. They have
 run on the routed lane, on the routed sequencer of `seq-route-4` and on the
-routed tops of `top-route-4`, `top-route-5`, `top-route-7`, `top-route-8`
-and `top-route-9`.
+routed tops of `top-route-4`, `top-route-5`, `top-route-7`, `top-route-8`,
+`top-route-9` and `top-route-10`.
 
 | Command | What it checks | Limit |
 |---|---|---|
@@ -121,13 +123,12 @@ the routed sequencer (`seq-route-4`, before its three listed swaps): flat
 timing -0.5 ps setup at SS (`scan_out[3]`) and -0.0 ps hold at FF (one scan
 link), insertion 204.7 ps mean and 231.0 ps at most with 42.9 ps of skew,
 30.0% SLVT at 55.0%, seven chains of 1,437 to 1,438 flushed. On the routed
-top (`top-route-9`, trial 6 with its last swaps): flat timing +3.0 ps setup
-at SS and +0.1 ps hold at FF (func and bist), shift met, insertion from the
-corner pin 546.3 ps at most with 97.8 ps of skew across levels, 3.5% SLVT,
-61.4% utilization, six channels of at most 12.0 um, 16 chains of 1,434 to
-1,438 traced with all 22,968 scan flops, and all 16 flushed by the scan
-shift run (clock tree, chains and shift on trial 6 before the swaps, which
-change no wire). On `top-route-8` flat timing had read -49.0 ps into the
+top (`top-route-10`): flat timing +3.0 ps setup
+at SS and +0.1 ps hold at FF (func and bist), shift met (+0.5 ps hold at FF),
+insertion from the corner pin 546.3 ps at most with 97.8 ps of skew across
+levels, 3.5% SLVT, 61.4% utilization, six channels of at most 12.0 um, 16
+chains of 1,428 to 1,438 traced with all 22,956 scan flops but the reset
+synchronizers' twelve, which stay off them, and all 16 flushed by the scan shift run. On `top-route-8` flat timing had read -49.0 ps into the
 history's clock-gate enables (design review F8). The flat checks read each mode's constraints as
 sign-off does, without the flow's own repair limits. The flat timing and the scan shift read every threshold flavour and
 fail on a cell that has no model. The
@@ -166,19 +167,23 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
-- The top (`top-route-9`, trial 6 with its last swaps) meets setup, hold,
-  the electrical limits, the routing checker and the DRC deck (245 sampled
-  windows) in its recorded `signoff run`, which ends OPEN. Its gate-level check
-  fails only on the workload rate, but trial 4's routed netlist failed
-  `reset_core` from two random initial states: the reset synchronizers'
-  flops are on the scan chains, so the bench's `scan_en` pulse inside the
-  power-up reset releases the core reset for a cycle (design review F9).
-  Keeping them off the chains needs the top placed again. The repair
-  round's wire buffers had a naming fault until trial 6 (only the buffer
-  nearest the loads was placed on nets that needed more), and its
-  incremental detailed route can leave a wire at the minimum spacing beside
-  the trunk's wide wire (design review F10), which the reroute stage now
-  mends.
+- The top (`top-route-10`) meets setup, hold, the electrical limits, the
+  routing checker and the DRC deck (245 sampled windows) in its recorded
+  `signoff run`, which ends OPEN. Its gate-level check fails only on the
+  workload rate. On `top-route-9` the reset synchronizers' flops were on the
+  scan chains, and trial 4's routed netlist failed `reset_core` from two
+  random initial states, because the bench's `scan_en` pulse inside the
+  power-up reset released the core reset for a cycle (design review F9). A
+  stage of `make top-eco` now takes them off the chains on the routed
+  database. Its first form moved hold buffers that the chain shared with the
+  synchronizer's own path and cut it, which sign-off's `equiv` and
+  `crossings` found. The hold margins stay thin (+0.08 ps in sign-off at FF,
+  +0.1 ps flat), so any later change has little room. The repair
+  round's wire buffers had a naming fault until trial 6 of `top-route-9`
+  (only the buffer nearest the loads was placed on nets that needed more),
+  and its incremental detailed route can leave a wire at the minimum
+  spacing beside the trunk's wide wire (design review F10), which the
+  reroute stage now mends.
 - The sequencer reaches 33 of its 138 output pins over more than 1 kohm
   of wire inside it (design review F8): its output buffers stand far from
   the pins, and `wr_slot[1]` runs 79 um on M2 along its south edge. A
@@ -202,11 +207,10 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   pass of such a round on `top-route-9`, against 6,303 with the source
   extracted in a session of its own). The round stays a target of its own
   (`make top-buffer-round`), not part of `top-eco`, and was not run again.
-- Line and branch coverage, measured with Verilator over the twelve runs, is
-  above 95% at every level, but signoff does not score it while `workload`
-  fails.
+- Sign-off's coverage check runs in CI at every level, but it gives no
+  figure while `workload` fails.
 - Every own check has run on every routed level, at the top on
-  `top-route-9`, trial 6 (see Own checks).
+  `top-route-10` (see Own checks).
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
