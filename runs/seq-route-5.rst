@@ -73,7 +73,26 @@ testbench stay open on the workload rate, and ``gatesim`` passes 22 of 24
 
    SIGNOFF OPEN ftc_seq (not signed off): 21 passed; open: bench, coverage, mutants, gatesim, power, ir
 
-The project's own checks (flat timing, clock tree, cells, scan chains and
-shift) have not been run on this layout.
+The project's own checks ran on this layout after the swaps
+(``make -k seq-flat-timing seq-clock-tree seq-cells seq-scan-chains
+seq-scan-shift``, two threads, 9 min 30 s). Every item passes but the clock
+tree, which misses its insertion and skew limits by 9.6 ps and 3.3 ps, as
+``seq-route-4`` did (231.0 ps and 42.9 ps):
+
+.. code-block:: text
+
+   PASS  setup/func/slow: WNS 3.7 ps, TNS 0.0 ps
+   PASS  hold/func/fast: WNS 1.6 ps, TNS 0.0 ps
+   PASS  hold/shift/fast: WNS 1.6 ps, TNS 0.0 ps
+   FAIL  insertion: 229.6 ps at most, mean 201.4 ps, from clk, above 220.0 ps
+   FAIL  skew: 43.3 ps over 10278 registers, above 40.0 ps
+   PASS  slvt: 23185 of 77280 cells, 30.0% (L 11434, R 42661, SL 23185), limit 32.0%
+   PASS  utilization: 55.9% of a 122.7 x 184.1 um core, target 54.0% within 5.0 points
+   PASS  balance: lengths 1468 to 1469, 0.1% apart
+   PASS  scan_in[6]: scan_in[6] -> scan_out[6] after 1469 cycles, inverted, as traced
+
+The bist mode reads as func (+3.7 ps setup, +1.6 ps hold), shift holds by
+1.6 ps at FF, and all seven chains of 1,468 to 1,469 flops (10,278 scan
+flops, none off a chain) are flushed.
 
 .. image:: seq-route-5.png

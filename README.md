@@ -59,14 +59,14 @@ on the south edge.
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
-| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 204.7 ps mean at SS routed, 231.0 ps at most, skew 42.9 ps (limit 40), in `make seq-clock-tree` | `seq-route-4` |
+| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 201.4 ps mean at SS routed, 229.6 ps at most, skew 43.3 ps (limit 40), in `make seq-clock-tree` (`seq-route-4`: 204.7, 231.0 and 42.9 ps) | `seq-route-5` |
 | Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-10`: 546.3 ps at most, 507.3 ps mean, skew 97.8 ps over 22,838 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), as on `top-route-9`, trial 6. `top-route-8`: 550.8 ps, 91.5 ps | `top-route-10`, `top-route-8` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.0% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-4`, `top-route-10` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.9% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-5`, `top-route-10` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-10` |
 | SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair (`seq-route-5`, 23,185 of 77,280 logic cells), top 3.5% (`top-route-10`, 1,413 of 40,115 cells; 2.9% on `top-route-8`) | `lane-route-2`, `seq-route-4`, `top-route-10` |
 | Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,437 to 1,438, flushed in `make seq-scan-shift`; top: 16 chains of 1,428 to 1,438 traced on the routed top, 0.7% apart, with all 22,956 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-10`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-4`, `top-route-10` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,428 to 1,438 traced on the routed top, 0.7% apart, with all 22,956 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-10`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-5`, `top-route-10` |
 | Beat rate | at least 99% | 83.3% (the plan's single window a cycle bounds it, see `workload-2`); 81.4% mean over 24 seeds (82.1% on `3b260d4`) | top testbench `workload` (seed 1, commit `d6c5e51`, `workload-3`) |
 | Probe rate | at least 99% | 83.7% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -112,7 +112,8 @@ a crash or a time-out counts as a failure. `make checks-bad-cases` runs each
 check on a damaged input from `tests/cases/` and fails unless every check
 reports the damage, and `make top-scan-bad-case` shows the top's scan
 stitching stop on a partition chain that no top chain reaches. They have
-run on the routed lane, on the routed sequencer of `seq-route-4` and on the
+run on the routed lane, on the routed sequencers of `seq-route-4` and
+`seq-route-5` and on the
 routed tops of `top-route-4`, `top-route-5`, `top-route-7`, `top-route-8`,
 `top-route-9` and `top-route-10`.
 
@@ -130,10 +131,11 @@ runs `signoff run` on each and then these checks (the top's stage targets
 are not proven end to end). On the routed lane (`lane-route-2`): flat
 timing +5.6 ps setup and +6.9 ps hold (func), insertion 179.0 to 210.5 ps
 with 31.5 ps of skew, 0.0% SLVT at 53.7%, two chains of 787 flushed. On
-the routed sequencer (`seq-route-4`, before its three listed swaps): flat
-timing -0.5 ps setup at SS (`scan_out[3]`) and -0.0 ps hold at FF (one scan
-link), insertion 204.7 ps mean and 231.0 ps at most with 42.9 ps of skew,
-30.0% SLVT at 55.0%, seven chains of 1,437 to 1,438 flushed. On the routed
+the routed sequencer (`seq-route-5`, after its five listed swaps): flat
+timing +3.7 ps setup at SS and +1.6 ps hold at FF (func, bist and shift),
+insertion 201.4 ps mean and 229.6 ps at most with 43.3 ps of skew (both
+over their limits, as on `seq-route-4`), 30.0% SLVT at 55.9%, seven chains
+of 1,468 to 1,469 flushed. On the routed
 top (`top-route-10`): flat timing +3.0 ps setup
 at SS and +0.1 ps hold at FF (func and bist), shift met (+0.5 ps hold at FF),
 insertion from the corner pin 546.3 ps at most with 97.8 ps of skew across
@@ -163,9 +165,7 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   follows with the new power grid and the moved lane rows (Specification,
   sections Power grid and Sizes and margins), its ECO stages and sign-off.
   Until then `top-route-10` is of `3b260d4` and `seq-route-4`, and the top
-  figures below are its. The project's own checks have not run on
-  `seq-route-5`; the sequencer's clock-tree and own-check figures below are
-  of `seq-route-4`.
+  figures below are its.
 - The mend made the sequencer larger: 62,776 cells without buffers and ties
   against the size check's 63,000, so 224 cells of room are left.
 - The workload's mean beat rate over 24 seeds fell from 82.1% to 81.4%
@@ -195,9 +195,9 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The sequencer (`seq-route-5`, as `seq-route-4` before it) meets timing
   and the electrical limits in `signoff run`, but only after bulk SLVT
   swaps on 30.0% of its cells against the 32% limit, so a later RTL change
-  has little room. On `seq-route-4` its clock tree was 11 ps over the
-  220 ps insertion budget and 2.9 ps over the 40 ps skew budget;
-  `seq-route-5` has not been measured. A buffer round for hold on the routed stage re-routed the
+  has little room. On `seq-route-5` its clock tree is 9.6 ps over the
+  220 ps insertion budget and 3.3 ps over the 40 ps skew budget
+  (`seq-route-4`: 11 ps and 2.9 ps). A buffer round for hold on the routed stage re-routed the
   whole level and ran out of memory, so hold and slew are mended only by
   listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
