@@ -40,7 +40,12 @@ for { set round 1 } { $round <= 3 } { incr round } {
     break
   }
   foreach name $names {
+    # The list drops the DEF's escapes, and a net that the tree builder named
+    # after a net inside a module keeps its slash escaped in the database
     set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {/ \\/} $name]]
+    }
     if { $net == "NULL" } {
       error "Reroute: no net $name"
     }
