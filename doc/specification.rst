@@ -623,7 +623,8 @@ then rise for a cycle while its reset pin is still low (design review F9).
 Off the chains, each synchronizer's output follows its pin during shift and
 capture as well, three edges late. The routed top gets this from its own
 stage of the routed repair, after the stitching, so four chains end one to
-six flops shorter than stitched (1,428 to 1,438 flops on ``top-route-10``).
+six flops shorter than stitched (1,434 to 1,469 flops on ``top-route-11``,
+where the sequencer's seven chains are the longest).
 The register that clears each partition (``rst_n_q`` in the lane, ``rst_q``
 in the sequencer) is a scan flop on the partition's chains, so inside the
 partitions the reset follows the shifted data while ``scan_en`` is high, and
@@ -711,7 +712,7 @@ Channels and layers
      - Width (planned)
      - Carries
    * - Between the lane rows
-     - 9.72 um (12 um in ``top-route-10``; see Sizes and margins)
+     - 9.72 um (``top-route-11``; 12 um in ``top-route-10``; see Sizes and margins)
      - Pins of the north lanes, reached on M7
    * - Between the lanes of a row
      - 12 um
@@ -851,14 +852,14 @@ twice as wide as it is tall, and the outline script adds 0.27 um rows to the
 core until the west column holds the sequencer with its channel and the
 segment region has its area. This gives a core of 477.90 x 237.87 um and, with
 1.08 um margins, a die of 480.06 x 240.03 um (115,229 um2), which is the die
-of the routed top (run ``top-route-10``).
+of the routed tops ``top-route-10`` and ``top-route-11``.
 
 The lane block with its channel takes 255.6 um of the core width, which
 leaves a west column 222.3 um wide. It holds the sequencer (124.8 um) and
 its channel with 85.4 um to spare. The segment region below the sequencer is
 40.8 um tall (9,061 um2). The segment region's area sets the die height, and
-the east stack's 31.7 um of spare height goes to the strip, which is 61.7 um
-tall in ``top-route-10``. All of these figures follow the partition outlines
+the east stack's 31.7 um of spare height goes to the strip, which was 61.7 um
+tall in ``top-route-10``, before the move below. All of these figures follow the partition outlines
 and are derived again whenever one changes.
 
 The top's M8 straps lie over the partitions' M6 straps (section Power grid),
@@ -869,8 +870,8 @@ multiple of 5.4 um, so the widest channel between the rows that keeps both
 rows on the grid and stays within 12 um is 9.72 um. The north lanes move
 down 1.614 um, which leaves a band at the north core edge with a keep-out,
 and the south lanes move up 0.666 um, so the strip is 62.37 um tall. The die
-does not change. These moves are made by the floorplan script and hold for
-the next layout of the top, not for ``top-route-10``.
+does not change. These moves are made by the floorplan script, and
+``top-route-11`` is laid out with them (``top-route-10`` was not).
 
 Static IR drop may be at most 3% of the supply on each rail. The drops of the
 two levels add, so the budget is shared as 2% in the top's grid (M9 down to a
@@ -956,9 +957,9 @@ The RTL is frozen at commit ``d6c5e51``. It mends five faults of the
 sequencer and the top's input stage that simulation at the ports found in
 the RTL of the earlier freeze, ``3b260d4`` (run record ``workload-3``). The
 lane's RTL is the same in both, and the lane of ``lane-route-2`` is built
-from it. The sequencer of ``seq-route-5`` is laid out from ``d6c5e51``. The
-top is to be laid out again from it, since ``top-route-10`` is of
-``3b260d4`` and of the sequencer of ``seq-route-4``.
+from it. The sequencer of ``seq-route-5`` and the top of ``top-route-11``
+are laid out from ``d6c5e51``; ``top-route-10`` is of ``3b260d4`` and of
+the sequencer of ``seq-route-4``.
 After the freeze,
 an RTL change needs a reason from a report, a review or a failing test, and
 it reopens the layout of every level that it touches. Changes to the routed

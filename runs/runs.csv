@@ -91,3 +91,8 @@ seq,grt,-112.7,,10.0,0,,,seq-route-5 (flow timing after the global route's repai
 seq,route,-107.2,,3.8,,0,,seq-route-5 (extracted, before the repair; 12 threads)
 seq,eco,0.8,0.0,,,,,seq-route-5 (23184 SLVT swaps, 30.0%; flow timing)
 seq,eco,3.6,,1.6,,0,10506,seq-route-5 (five listed Vt swaps; recorded sign-off, OPEN; setup at SS and hold at FF)
+top,place,-30.2,-44,-6.7,,,68571,top-route-11 (commit d6c5e51; make top-report on the placed level; 12 threads)
+top,cts,-92.1,,-0.04,,,,top-route-11 (flow timing; 8068 hold buffers in the tree's repair)
+top,grt,-47.3,,1.8,0,,,top-route-11 (flow timing after the global route's repair; 700037 um)
+top,route,-61.2,,-44.7,,1,,top-route-11 (flow timing on the extracted detailed route; hold on rep_ready against the constraints' stale reference; one router short on M6)
+top,eco,6.1,0.0,,,,,top-route-11 (1652 SLVT swaps; flow timing)

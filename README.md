@@ -24,19 +24,21 @@ with the figures of `lane-route-2`. The mended sequencer is laid out again
 (`seq-route-5`: placed at -33.5 ps, routed, 30% SLVT swaps and five listed
 Vt swaps), and its recorded `signoff run` ends OPEN with 21 checks passed,
 `slack` (+3.6 ps setup, +1.6 ps hold), `lvs`, `drc`, `equiv` and `routing`
-among them. The top has not been laid out again: `top-route-10`, and every
-top figure below, is of the RTL of `3b260d4` and of the sequencer of
-`seq-route-4`. Its recorded `signoff run` there ends OPEN with 21 checks
-passed. At every level only the checks that run the top testbench fail, on
-the workload rate. The top's power grid script now builds the
-grid of the Specification, section Power grid, on M8 and M9 with no supply
-strap on M7, and the floorplan check holds it; it was checked on a top
-floorplan of this checkout, not yet routed. What is open is listed below
-and in `signoff/pending`.
+among them. The top is laid out again on this RTL and these partitions
+(`top-route-11`), with the power grid of the Specification, section Power
+grid (M8 and M9, no supply strap on M7, held by the floorplan check), and
+the lane rows moved onto the sequencer's strap grid. Its recorded `signoff
+run` FAILS on the layout itself: hold at FF on `rep_ready` into the report
+buffer (-25.9 ps), port skew at FF (the report buffer's registers 50.5 ps
+after the mean clock arrival, limit 44.4 ps), setup at SS (-3.6 ps into
+four line registers of the cutter), 14 pins over the slew limit, and one
+M6 spacing marker beside the clock trunk. These are not mended yet (see
+Open items). The bench-dependent checks fail at every level on the
+workload rate. What is open is listed below and in `signoff/pending`.
 
-![Routed top, run top-route-10](runs/top-route-10.png)
+![Routed top, run top-route-11](runs/top-route-11.png)
 
-The routed top (run `top-route-10`): the sequencer in the west column, the
+The routed top (run `top-route-11`): the sequencer in the west column, the
 four lanes in a 2x2 block in the east, and the strip below them. The
 risers to the north lanes cross the south lanes on M7, north to south.
 
@@ -54,19 +56,19 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | `seq-route-5` (`d6c5e51`): +3.6 ps in the recorded `signoff run`; -33.5 ps placed, -107.2 ps routed before the SLVT swaps, -4.2 ps at output `wr_slot[3]` before the five listed swaps. `seq-route-4` (`3b260d4`): met, -104.0 ps routed before the swaps | `seq-route-5`, `seq-route-4` |
 | Hold at FF, sequencer | 0 ps | `seq-route-5`: +1.6 ps in the recorded `signoff run` (-0.9 ps on one scan link before the listed swaps) | `seq-route-5` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-10`: +6.4 ps in the recorded `signoff run`, +3.0 ps in flat timing. `top-route-9`, trial 6: +6.4 ps after the eight listed last swaps (-17.4 ps on one endpoint before them), after 1,405 SLVT swaps | `top-route-10`, `top-route-9` |
-| Hold at FF, top | 0 ps | `top-route-10`: +0.08 ps in the recorded `signoff run`, +0.1 ps in flat timing. `top-route-9`, trial 6: +0.07 ps (a scan link in the APB block), after 243 listed RVT swaps | `top-route-10`, `top-route-9` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-11` (`d6c5e51`): **-3.6 ps** in the recorded `signoff run` (4 endpoints, `u_seq/probe_slot0[2]` into `u_cutter/line0_q`), **-19.2 ps** in flat timing; -30.2 ps placed, 1,652 SLVT swaps. `top-route-10` (`3b260d4`): +6.4 ps, +3.0 ps flat | `top-route-11`, `top-route-10` |
+| Hold at FF, top | 0 ps | `top-route-11`: **-25.9 ps** in the recorded `signoff run` (`rep_ready` into `u_report_buf`, 31 endpoints), **-4.9 ps** in flat timing (history scan links). `top-route-10`: +0.08 ps, +0.1 ps flat | `top-route-11`, `top-route-10` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 201.4 ps mean at SS routed, 229.6 ps at most, skew 43.3 ps (limit 40), in `make seq-clock-tree` (`seq-route-4`: 204.7, 231.0 and 42.9 ps) | `seq-route-5` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-10`: 546.3 ps at most, 507.3 ps mean, skew 97.8 ps over 22,838 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), as on `top-route-9`, trial 6. `top-route-8`: 550.8 ps, 91.5 ps | `top-route-10`, `top-route-8` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.9% routed; top core 477.9 x 237.9 um at 61.4% routed | `lane-route-2`, `seq-route-5`, `top-route-10` |
-| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`) | `top-route-10` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair (`seq-route-5`, 23,185 of 77,280 logic cells), top 3.5% (`top-route-10`, 1,413 of 40,115 cells; 2.9% on `top-route-8`) | `lane-route-2`, `seq-route-4`, `top-route-10` |
-| Static IR | 3% per rail | not analysed: the power check needs a passing workload run | none |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-11`: 585.5 ps at most, 537.9 ps mean, **skew 119.6 ps** over 23,114 registers, flat on the routed netlists and parasitics (`make top-clock-tree`); sign-off's port skew misses at FF (report buffer 50.5 ps after the mean, limit 44.4 ps). `top-route-10`: 546.3 ps, 97.8 ps | `top-route-11`, `top-route-10` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.9% routed; top core 477.9 x 237.9 um at 61.6% routed | `lane-route-2`, `seq-route-5`, `top-route-11` |
+| Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`), 9.72 um between the lane rows | `top-route-11` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair (`seq-route-5`, 23,185 of 77,280 logic cells), top 3.9% (`top-route-11`, 1,652 of 42,634 cells; 3.5% on `top-route-10`) | `lane-route-2`, `seq-route-5`, `top-route-11` |
+| Static IR | 3% per rail | not analysed by sign-off: the power check needs a passing workload run. The flow's own final report on `top-route-11` reads 0.68% (VDD) and 0.70% (VSS) at SS, with the top's own 13.5 mW only and sources over every M9 strap, so it does not settle the budget | `top-route-11` (flow only) |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,428 to 1,438 traced on the routed top, 0.7% apart, with all 22,956 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-10`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-5`, `top-route-10` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top, 2.4% apart, with all 23,232 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-5`, `top-route-11` |
 | Beat rate | at least 99% | 83.3% (the plan's single window a cycle bounds it, see `workload-2`); 81.4% mean over 24 seeds (82.1% on `3b260d4`) | top testbench `workload` (seed 1, commit `d6c5e51`, `workload-3`) |
 | Probe rate | at least 99% | 83.7% | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -115,7 +117,7 @@ stitching stop on a partition chain that no top chain reaches. They have
 run on the routed lane, on the routed sequencers of `seq-route-4` and
 `seq-route-5` and on the
 routed tops of `top-route-4`, `top-route-5`, `top-route-7`, `top-route-8`,
-`top-route-9` and `top-route-10`.
+`top-route-9`, `top-route-10` and `top-route-11`.
 
 | Command | What it checks | Limit |
 |---|---|---|
@@ -136,12 +138,15 @@ timing +3.7 ps setup at SS and +1.6 ps hold at FF (func, bist and shift),
 insertion 201.4 ps mean and 229.6 ps at most with 43.3 ps of skew (both
 over their limits, as on `seq-route-4`), 30.0% SLVT at 55.9%, seven chains
 of 1,468 to 1,469 flushed. On the routed
-top (`top-route-10`): flat timing +3.0 ps setup
-at SS and +0.1 ps hold at FF (func and bist), shift met (+0.5 ps hold at FF),
-insertion from the corner pin 546.3 ps at most with 97.8 ps of skew across
-levels, 3.5% SLVT, 61.4% utilization, six channels of at most 12.0 um, 16
-chains of 1,428 to 1,438 traced with all 22,956 scan flops but the reset
-synchronizers' twelve, which stay off them, and all 16 flushed by the scan shift run. On `top-route-8` flat timing had read -49.0 ps into the
+top (`top-route-11`): flat timing **-19.2 ps** setup at SS (a lane scan
+input and four line registers of the cutter) and **-4.9 ps** hold at FF
+(history scan links) in func and bist, shift met (+1.6 ps hold at FF),
+insertion from the corner pin 585.5 ps at most with **119.6 ps** of skew
+across levels (limit 100 ps), 3.9% SLVT, 61.6% utilization, six channels of
+at most 12.0 um, 16 chains of 1,434 to 1,469 traced with all 23,232 scan
+flops but the reset synchronizers' twelve, which stay off them, and all
+16 flushed by the scan shift run. On `top-route-10`: +3.0 and +0.1 ps,
+546.3 ps and 97.8 ps. On `top-route-8` flat timing had read -49.0 ps into the
 history's clock-gate enables (design review F8). The flat checks read each mode's constraints as
 sign-off does, without the flow's own repair limits. The flat timing and the scan shift read every threshold flavour and
 fail on a cell that has no model. The
@@ -160,12 +165,30 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 
 ## Open items
 
-- The top is not laid out on the mend of `d6c5e51`. The sequencer is
-  (`seq-route-5`, signed off OPEN), and the lane's layout stands. The top
-  follows with the new power grid and the moved lane rows (Specification,
-  sections Power grid and Sizes and margins), its ECO stages and sign-off.
-  Until then `top-route-10` is of `3b260d4` and `seq-route-4`, and the top
-  figures below are its.
+- The top of `d6c5e51` (`top-route-11`) fails its recorded `signoff run`
+  on the layout, and its last repair has not been made. Wire delay on the
+  trunk's long spans to the east does not shrink at FF, so the report
+  buffer's registers, balanced at SS, stand 50.5 ps after the mean clock
+  arrival at FF (port skew, limit 44.4 ps), `rep_ready` misses hold into
+  them by up to 25.9 ps, and skew across levels reads 119.6 ps in flat
+  timing (limit 100 ps). Setup misses by 3.6 ps on four line registers of
+  the cutter (19.2 ps in flat timing, where a lane scan input also
+  misses), 14 pins are over the slew limit behind three line registers and
+  one history select inverter, and one wire-buffer net
+  (`u_cfg/wire_slew_22_net21529`) stayed beside the trunk on M6 after two
+  reroutes (sign-off's routing check finds it). Flat hold at FF misses by
+  4.9 ps on history scan links, which the views do not show. The
+  repair (delay on `rep_ready` ahead of the report buffer and fewer delay
+  buffers ahead of its register tree, a larger driver for
+  `u_cutter/line0_q[169]`, listed SLVT swaps on the cutter's select
+  decode, the net moved off the trunk) and a new sign-off remain.
+- The top's floorplan check (`FTC_LEVEL=top`, on the placed top of
+  `top-route-11`) fails two of its items: utilization 60.3% against the
+  54% that the check also asks of the top, and its chain trace, which
+  stops at the first partition scan input and so counts one chain where
+  16 are stitched (`make top-scan-chains` traces all 16). The `pads`
+  item passes (no supply shape on M3, M4 or M7 longer than 0.288 um), and
+  `make top-floorplan-bad-case` fails on a VDD strap on M7 as it should.
 - The mend made the sequencer larger: 62,776 cells without buffers and ties
   against the size check's 63,000, so 224 cells of room are left.
 - The workload's mean beat rate over 24 seeds fell from 82.1% to 81.4%
@@ -177,10 +200,12 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The twelve bench runs take 17.2 s of CPU against the project's 15 s
   target (sign-off allows 40 s).
 - The top's new grid (M8 straps over the partitions' M6 straps, stacks on
-  every 32nd M7 track) was built and checked at floorplan only. It narrows
-  the channel between the lane rows to 9.72 um, and neither the grid's
-  static IR drop nor its DRC and routing have been run. `make
-  checks-bad-cases` now needs the top's floorplan database.
+  every 32nd M7 track) is routed on `top-route-11`, with no overflow at
+  global route and one router short on M6 at the sequencer's edge, which
+  the repair round's route removed. Sign-off's `ir` check waits for a
+  passing workload run, and the flow's own figure (0.68% and 0.70% at SS)
+  loads only the top's own cells from every M9 strap, so the 3% budget is
+  not shown. `make checks-bad-cases` needs the top's floorplan database.
 - The sequencer does not sustain one beat a cycle (design review S8): 83.3%.
   Windows become ready in bursts, so the issue queue is empty in 994 cycles
   of the run and fetch entries take 216 more (`workload-2`, on `3b260d4`). A queue model
@@ -202,23 +227,24 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
-- The top (`top-route-10`) meets setup, hold, the electrical limits, the
+- The top of `3b260d4` (`top-route-10`) met setup, hold, the electrical limits, the
   routing checker and the DRC deck (245 sampled windows) in its recorded
-  `signoff run`, which ends OPEN. Its gate-level check fails only on the
-  workload rate. On `top-route-9` the reset synchronizers' flops were on the
+  `signoff run`, which ended OPEN; on `top-route-11` too the gate-level
+  check fails only on the workload rate. On `top-route-9` the reset synchronizers' flops were on the
   scan chains, and trial 4's routed netlist failed `reset_core` from two
   random initial states, because the bench's `scan_en` pulse inside the
   power-up reset released the core reset for a cycle (design review F9). A
   stage of `make top-eco` now takes them off the chains on the routed
   database. Its first form moved hold buffers that the chain shared with the
   synchronizer's own path and cut it, which sign-off's `equiv` and
-  `crossings` found. The hold margins stay thin (+0.08 ps in sign-off at FF,
-  +0.1 ps flat), so any later change has little room. The repair
+  `crossings` found. The hold margins of `top-route-10` were thin (+0.08 ps
+  in sign-off at FF, +0.1 ps flat). The repair
   round's wire buffers had a naming fault until trial 6 of `top-route-9`
   (only the buffer nearest the loads was placed on nets that needed more),
   and its incremental detailed route can leave a wire at the minimum
   spacing beside the trunk's wide wire (design review F10), which the
-  reroute stage now mends.
+  reroute stage mends where its second route does not end there again (one
+  net on `top-route-11`).
 - The sequencer reaches 33 of its 138 output pins over more than 1 kohm
   of wire inside it (design review F8): its output buffers stand far from
   the pins, and `wr_slot[1]` runs 79 um on M2 along its south edge. A
@@ -245,7 +271,7 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - Sign-off's coverage check runs in CI at every level, but it gives no
   figure while `workload` fails.
 - Every own check has run on every routed level, at the top on
-  `top-route-10` (see Own checks).
+  `top-route-11` (see Own checks).
 - The lane is about 30% under its planned 19,000 cells at the largest
   accepted anchor span; nothing was padded.
 - The Murphi message model passes with the two-line pin rule (377,084
