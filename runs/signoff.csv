@@ -21,15 +21,15 @@ ftc_seq,setup_slack_ns,0.003554
 ftc_seq,synth_cells,70178
 ftc_seq,timed_endpoints,64489
 ftc_seq,wire_length_um,508257
-ftc_top,cell_area_um2,6311.74
+ftc_top,cell_area_um2,6580.74
 ftc_top,core_area_um2,113678
 ftc_top,die_area_um2,115229
 ftc_top,excepted_endpoints,960
 ftc_top,exceptions,14
-ftc_top,hold_slack_ns,7.5e-05
+ftc_top,hold_slack_ns,-0.025907
 ftc_top,max_delays_ns,2.6667
 ftc_top,period_ns,0.8889
-ftc_top,setup_slack_ns,0.006447
-ftc_top,synth_cells,26294
-ftc_top,timed_endpoints,47992
-ftc_top,wire_length_um,609168
+ftc_top,setup_slack_ns,-0.003636
+ftc_top,synth_cells,26549
+ftc_top,timed_endpoints,48340
+ftc_top,wire_length_um,618008

@@ -128,9 +128,9 @@ Sign-off
 --------
 
 The recorded ``signoff run`` (``signoff run signoff/ftc_top.toml -D
-root=build -j 12 --record``) FAILS on three checks of the layout itself,
-besides the bench-dependent checks that fail at every level on the workload
-rate:
+root=build -j 12 --record``, 28 minutes beside the own checks) FAILS on
+five checks of the layout itself, besides the bench-dependent checks that
+fail at every level on the workload rate:
 
 .. code-block:: text
 
@@ -140,13 +140,32 @@ rate:
    FAIL  clocks       port_skew/func/FF/clk: 0.050543 ns (at most 0.044445), u_report_buf/credit at 0.3682, mean 0.3176;
                       43 of 405 port registers over
                       port_skew/func/SS/clk: 0.044692 ns, u_cutter/select_valid_q at 0.5531, mean 0.5084; 1 of 405
+   FAIL  routing      rules/Metal_Spacing/M6: 1, clk_trunk_0_net and u_cfg/wire_slew_22_net21529 at 108.936 10.224 um
+   FAIL  drc          rule/V7.M7.EN.1: 248 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+                      at (83.86, 32.88), (80.66, 32.79), (386.26, 54.48) and 245 more (245 of 1,225 windows)
    PASS  lock, size, placement, structure, grid, design, parasitics, corners, equiv, crossings, macros, rtl,
-         constrained, exceptions, sdc
-   OPEN  bench, coverage, mutants, power, ir   the workload rate (83.3%)
-   OPEN  gatesim      22 of 24
+         constrained, exceptions, sdc, lvs
+   OPEN  bench, coverage, mutants, power, ir, goals   the workload rate (83.3%)
+   OPEN  gatesim      22 of 24: only workload, on both netlists
+   OPEN  levels       the lane's and the sequencer's recorded runs end OPEN
+   figures: setup_slack_ns=-0.003636 hold_slack_ns=-0.025907 cell_area_um2=6580.7 wire_length_um=6.1801e+05
+            timed_endpoints=48340 exceptions=14
+   SIGNOFF FAIL ftc_top (not signed off): 16 passed; failed: routing, drc, slack, clocks, electrical
 
-The three failures have one cause in the clock tree and two on single
-nets:
+The failures have these causes, as far as they were traced:
+
+- DRC: the three markers named lie where the grid joins an M6 strap that no
+  M8 strap covers to M9 (the ``add_pdn_connect -layers {M6 M9}`` step of
+  ``pdn_top.tcl``, in the top's own regions). In the final DEF that stack
+  is ``via6_7_1600_288_3_1_114_114`` under ``via7_8_1600_288_3_1_114_114``
+  (803 of each), 27 nm apart in y, and the V7 array's own M7 enclosure is
+  0 (``ENCLOSURE 0 0 11 0``), so their M7 shapes together do not enclose
+  the V7 cuts by 11 nm on two opposite sides. The other 245 markers were
+  not looked at one by one. The stacks along the partitions' straps
+  (``via6_7_stack`` and ``via7_8_stack``, 9,823) carry no marker among
+  those named. The floorplan check did not look at vias.
+- Routing: the wire-buffer net that the reroute stage left beside the
+  trunk (one M6 spacing marker).
 
 - The report buffer's registers stand behind the trunk's two long spans to
   the east (``clk_trunk_node_1`` and ``_2``, 85 and 52 ps at FF) and three

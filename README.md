@@ -31,9 +31,11 @@ the lane rows moved onto the sequencer's strap grid. Its recorded `signoff
 run` FAILS on the layout itself: hold at FF on `rep_ready` into the report
 buffer (-25.9 ps), port skew at FF (the report buffer's registers 50.5 ps
 after the mean clock arrival, limit 44.4 ps), setup at SS (-3.6 ps into
-four line registers of the cutter), 14 pins over the slew limit, and one
-M6 spacing marker beside the clock trunk. These are not mended yet (see
-Open items). The bench-dependent checks fail at every level on the
+four line registers of the cutter), 14 pins over the slew limit, one
+M6 spacing marker beside the clock trunk, and 248 DRC markers of the V7
+enclosure rule where the new grid joins M6 straps to M9 in the top's own
+regions (V7.M7.EN.1, on 245 of 1,225 windows). These are not mended yet
+(see Open items). The bench-dependent checks fail at every level on the
 workload rate. What is open is listed below and in `signoff/pending`.
 
 ![Routed top, run top-route-11](runs/top-route-11.png)
@@ -182,6 +184,12 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   buffers ahead of its register tree, a larger driver for
   `u_cutter/line0_q[169]`, listed SLVT swaps on the cutter's select
   decode, the net moved off the trunk) and a new sign-off remain.
+- The new grid breaks the DRC deck's V7 enclosure rule (V7.M7.EN.1, 248
+  markers on the 245 sampled windows of `top-route-11`). The markers
+  named lie on the joins of uncovered M6 straps to M9 in the top's own
+  regions, whose V6 and V7 arrays stand 27 nm apart with no M7 enclosure
+  of their own; the grid script needs that join mended, which means the
+  top's floorplan and every later stage again.
 - The top's floorplan check (`FTC_LEVEL=top`, on the placed top of
   `top-route-11`) fails two of its items: utilization 60.3% against the
   54% that the check also asks of the top, and its chain trace, which
@@ -202,7 +210,7 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The top's new grid (M8 straps over the partitions' M6 straps, stacks on
   every 32nd M7 track) is routed on `top-route-11`, with no overflow at
   global route and one router short on M6 at the sequencer's edge, which
-  the repair round's route removed. Sign-off's `ir` check waits for a
+  the repair round's route removed; its DRC failure is listed above. Sign-off's `ir` check waits for a
   passing workload run, and the flow's own figure (0.68% and 0.70% at SS)
   loads only the top's own cells from every M9 strap, so the 3% budget is
   not shown. `make checks-bad-cases` needs the top's floorplan database.
