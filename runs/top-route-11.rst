@@ -164,6 +164,15 @@ The failures have these causes, as far as they were traced:
   not looked at one by one. The stacks along the partitions' straps
   (``via6_7_stack`` and ``via7_8_stack``, 9,823) carry no marker among
   those named. The floorplan check did not look at vias.
+
+  A trial on a copy of the final database gave every via from M7 to M8 11
+  nm of M7 along the tracks (``setViaParams`` on the ten via definitions,
+  then the GDS written again) and ran only sign-off's ``drc`` on it
+  (``--only drc``, 26 minutes). V7.M7.EN.1 was gone, but 490 markers of
+  M8.L.1 (minimum M8 feature length, 40 nm) came at the same joins, for
+  example at (80.68, 32.81) and (83.88, 33.13). Rewriting pdngen's vias
+  this way does not serve; the join needs another form. The trial is not
+  part of the flow.
 - Routing: the wire-buffer net that the reroute stage left beside the
   trunk (one M6 spacing marker).
 
