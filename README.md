@@ -189,7 +189,10 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   named lie on the joins of uncovered M6 straps to M9 in the top's own
   regions, whose V6 and V7 arrays stand 27 nm apart with no M7 enclosure
   of their own; the grid script needs that join mended, which means the
-  top's floorplan and every later stage again.
+  top's floorplan and every later stage again. Giving those vias an M7
+  enclosure on a copy of the final database cleared the rule but raised
+  490 M8 minimum-length markers at the same joins (run record
+  `top-route-11`), so that form was not taken.
 - The top's floorplan check (`FTC_LEVEL=top`, on the placed top of
   `top-route-11`) fails two of its items: utilization 60.3% against the
   54% that the check also asks of the top, and its chain trace, which
