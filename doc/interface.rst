@@ -122,10 +122,11 @@ When ``seg_ready`` is low
 ``seg_ready`` is 0 while the core is in reset, while memory BIST runs, while
 the drain bit is set and the block is idle, and for short stretches when
 every history slot is still needed by a queued or issued probe or the
-sequencer's checks fall behind the beats. It is also 0 for a few cycles when
-the sequencer must check one object again (its report found no credit, or
-its fetch waited) and no gap between beats has come for 32 cycles. It
-never depends on the offered beat. A probe that waits for its lines holds no
+sequencer's checks fall behind the beats. It is also 0 for one cycle when
+the sequencer must check one object again (its report found no credit, its
+fetch waited behind two others, or a child found no room in the issue
+queue) and no gap between beats has come for 32 cycles. It never depends on
+the offered beat. A probe that waits for its lines holds no
 history slot, and an object that waits for a fetch or a report credit does
 not hold the input.
 

@@ -187,8 +187,8 @@ register, loaded from the issue queue as it stands after each edge.
 
 ``beat_stall`` rises when four or fewer slots are not excluded, when the
 check queue holds three or more requests that stage A has not read yet,
-when a check of a single object has waited 32 cycles for a gap between
-beats (see Checks of single objects) and while BIST runs. A request stays in the queue until its check commits, but the
+for one cycle when a check of a single object has waited 32 cycles for a
+gap between beats (see Checks of single objects), and while BIST runs. A request stays in the queue until its check commits, but the
 stall ignores the requests in the four check stages. After the stall rises,
 up to three more beats can still need a slot (the one in the input register
 and two more from the top). The check queue must take four more requests,
@@ -264,7 +264,8 @@ after the beat.
      - issue entry, slot busy
    * - waiting
      - not ready, object closed, ``o + 48`` <= end, fewer than two fetch
-       entries in the queue and among the lower slots' decisions
+       entries in the queue, among the resolution stage's new entries and
+       among the lower slots' decisions
      - fetch entry, slot busy
    * - waiting
      - not ready, object closed, ``o + 48`` <= end, otherwise
@@ -290,12 +291,12 @@ A fetch entry can wait in the queue for as long as the engine holds
 ``fetch_ready`` low, or until re-sent beats free entries of the table of
 owed reply beats. The queue therefore holds two fetch entries at most, so
 that at least four places stay for issue entries and every check can
-commit. Only the checks make fetch entries. A probe that would be a further
-fetch entry becomes a retry entry, which always leaves. At the resolution
-stage it writes the probe back into its slot, which waits again, and its
-object is checked again once the queue holds no fetch entry (see Checks of
-single objects). The limit only chooses between the two kinds, so it does
-not change which decisions take places in the queue.
+commit. The resolution stage makes fetch entries too, for children and
+retries (see Resolution stage), and its entries take the ones left ahead
+of the check in C2, since both enter at the same edge. A probe that would
+be a further fetch entry becomes a retry entry, which always leaves. The
+limit only chooses between the two kinds, so it does not change which
+decisions take places in the queue.
 
 A check that finds too little room, or that is refused admission, holds in
 C2 and is decided again in the next cycle. The stages behind it stop, and
@@ -363,8 +364,9 @@ The issue queue holds eight entries of four kinds.
      - the truncated flag is set, the slot is freed
    * - retry
      - always
-     - the probe is written back, the slot waits, the object's group is
-       marked for a fetch
+     - a fetch entry of the same probe while the queue has one left,
+       otherwise the probe is written back, the slot waits and the
+       object's group is marked for a fetch
 
 The oldest entry that may leave goes into the issue register. Entries keep
 their places until they issue, and an age matrix gives the order. The
@@ -488,16 +490,27 @@ For an issue entry the resolution stage does the following, in this order:
 4. A created child of a closed object whose window ends past the end sets
    the truncated flag and gives its slot back at once.
 5. Any other child is ready if both its lookup and its byte test pass. A
-   ready child goes to the issue queue as an issue entry, and any other
-   child waits in its slot.
+   ready child goes to the issue queue as an issue entry. A child of a
+   closed object that is not ready goes as a fetch entry while the queue
+   has one left, and as a retry entry otherwise. Any other child waits in
+   its slot.
 6. If no slot is occupied afterwards, it parks the report word in slot 3,
    and if the object is closed it asks for the report.
 
-A ready child that finds no free queue entry or no admission waits instead.
-For an open object its next beat or its close check finds it again. For a
-closed object, whose waiting child nothing else would wake, the resolution
-stage has its object checked again at once (see Checks of single objects),
-and that check makes the child an issue, fetch or truncation entry.
+A child that finds no free queue entry, or a ready child that finds no
+admission, waits instead. For an open object its next beat or its close
+check finds it again. For a closed object, whose waiting child nothing else
+would wake, the resolution stage has its object checked again at once (see
+Checks of single objects), and that check makes the child an issue, fetch
+or truncation entry.
+
+A retry entry comes back to the resolution stage once. It becomes a fetch
+entry of the same probe while the queue has one left, and otherwise writes
+the probe back into its slot, which waits for a check of its object. Only
+this second form needs a check of a single object, and it waits for the
+queue to hold no fetch entry. With ``fetch_ready`` high and replies sent at
+once, the children and retries of closed objects therefore leave through
+fetch entries, and beats keep being taken at one a cycle.
 
 Close
 -----
@@ -649,7 +662,7 @@ follows:
      - a check gave up its admission
      - always
    * - fetch
-     - a retry entry resolved
+     - a retry entry resolved while the queue had no fetch entry left
      - no fetch entry is in the issue queue
 
 The marks are kept for groups of four IDs, and every object of a marked
@@ -659,7 +672,8 @@ its marks, and its objects' check requests are pushed one after the other,
 each in the first cycle without a beat request while the queue holds fewer
 than three unread requests, so the beats still on their way after a stall
 always find an entry. When no such gap has come for 32 cycles,
-``beat_stall`` rises until the request is pushed. A check that still cannot
+``beat_stall`` rises for one cycle, which leaves one gap about five
+cycles later, and again every 32 cycles until the request is pushed. A check that still cannot
 do its work marks the group again. A resolution that cannot place a child
 of a closed object has that object's group taken at once, ahead of the
 scan.

@@ -166,7 +166,7 @@ Checks
 Runs
 ----
 
-``port_rules`` runs its nine cases one after another after a single
+``port_rules`` runs its eleven cases one after another after a single
 start-up and table load, and ends 20 cycles after its first error. Every case
 starts from an idle block with the engine settings of a new run, has a
 watchdog of its own and ends with the end-of-run checks. You can run one case
@@ -289,7 +289,7 @@ name that the run does not have fails the run.
        reply gap ends within 1,000 cycles.
      -
    * - ``+test=port_rules``
-     - Nine cases, in this order:
+     - Eleven cases, in this order:
 
        * ``fetch_a``: 16 objects that each owe one fetch (opened on line 1,
          closed on line 0 once the stream has pushed line 1 out of the
@@ -328,6 +328,16 @@ name that the run does not have fails the run.
          cycles between pauses of 1 to 400, and each freed ID is opened again
          on the cycle after ``seg_free_valid`` with an object of eight beats,
          400 in all.
+       * ``fetch_rate``: OLE files (sector shift 9, directory sector 0 to 3,
+         200 to 800 bytes beyond the directory entry) and PE files
+         (``e_lfanew`` a multiple of 32 from 64 to 480, PE32 or PE32+, 200 to
+         800 bytes beyond the optional header) in turn, each in byte order,
+         64 in flight. A beat is offered every cycle, an original beat or a
+         re-sent one as soon as its request is taken, and both readies are
+         high. The rate is measured over 10,000 cycles after a warm-up of
+         2,000.
+       * ``fetch_rate_zip``: as ``fetch_rate``, with ZIP archives of 2 to 5
+         entries as a third of the objects.
      - Model reports and the end-of-run checks in every case. ``fetch_a``:
        the 40-cycle bound, one fetch for each object. ``fetch_b`` and
        ``fetch_c``: the 2,000-cycle bound. ``drop_a``: the object is reported
@@ -341,7 +351,10 @@ name that the run does not have fails the run.
        least 84.1% of the offered beats taken, the listed beat rate of the
        workload, whose supply of about one window a beat asks more of the
        sequencer. ``reopen``: no report before the object's close and none
-       twice.
+       twice. ``fetch_rate`` and ``fetch_rate_zip``: at least 99% of the
+       offered beats taken, a beat offered in every cycle of the window and
+       64 objects still in flight at its end. They are judged after the last
+       case, so that both are measured.
      -
 
 Directed cases worked by hand

@@ -78,6 +78,7 @@ module ftc_probe_q (
   input  logic [20:0]            u_push_end,
   output logic [1:0]             u_room,
   input  logic                   u_rescan,
+  output logic [1:0]             u_fetch_room,
   input  logic                   u_retry,
   input  logic                   rep_room,
   input  logic                   miss_resolve,
@@ -345,6 +346,7 @@ module ftc_probe_q (
   logic        fetch_busy_q;
   logic        rep_room_q;
   logic [1:0]  fetch_count;
+  logic [1:0]  fetch_used;
   logic        b_kill;
   logic        c1_kill;
   logic        c2_kill;
@@ -934,10 +936,10 @@ module ftc_probe_q (
   // A fetch entry may wait there for a credit or for room in the table of
   // owed reply beats for as long as the engine holds fetch_ready low, so
   // more of them would fill the queue and stop every check. A further fetch
-  // becomes a retry entry, which always leaves, puts its probe back to wait
-  // at the resolution stage, and has the object checked again once the
-  // queue holds no fetch entry. The limit then picks only an entry's kind,
-  // not whether the probe takes a place.
+  // of a check becomes a retry entry, which always leaves, puts its probe
+  // back to wait at the resolution stage, and has the object checked again
+  // once the queue holds no fetch entry. The limit then picks only an
+  // entry's kind, not whether the probe takes a place.
   always_comb begin
     for (int i = 0; i < QPLACES; i++) begin
       fetch_place[i] = queue[i].kind == QK_FETCH;
@@ -951,6 +953,20 @@ module ftc_probe_q (
     end
   end
 
+  // Offer the resolution's children the fetch entries left, ahead of C2
+  // Its fetch entries enter at the same edge as C2's decisions, which count
+  // them. This only picks the kind of C2's new entries.
+  assign u_fetch_room = 2'd2 - fetch_count;
+
+  always_comb begin
+    fetch_used = fetch_count;
+    for (int p = 0; p < 2; p++) begin
+      if (u_push[p] && u_push_kind[p] == QK_FETCH && fetch_used != 2'd2) begin
+        fetch_used = fetch_used + 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       to_probe[k] = (c2_state[k] == SS_WAIT || c2_state[k] == SS_FETCH) && ready[k] && !give_up && !c2_inert;
@@ -960,14 +976,14 @@ module ftc_probe_q (
                     && !c2_inert;
       fetch_left[k] = c2_state[k] == SS_FETCH && !ready[k] && !late[k];
     end
-    to_fetch[0] = to_fetch_any[0] && fetch_count != 2'd2;
-    to_fetch[1] = to_fetch_any[1] && (fetch_count == 2'd0 || fetch_count == 2'd1 && !to_fetch_any[0]);
-    to_fetch[2] = to_fetch_any[2] && (fetch_count == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1])
-                                      || fetch_count == 2'd1 && !(|to_fetch_any[1:0]));
-    to_fetch[3] = to_fetch_any[3] && (fetch_count == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1]
+    to_fetch[0] = to_fetch_any[0] && fetch_used != 2'd2;
+    to_fetch[1] = to_fetch_any[1] && (fetch_used == 2'd0 || fetch_used == 2'd1 && !to_fetch_any[0]);
+    to_fetch[2] = to_fetch_any[2] && (fetch_used == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1])
+                                      || fetch_used == 2'd1 && !(|to_fetch_any[1:0]));
+    to_fetch[3] = to_fetch_any[3] && (fetch_used == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1]
                                                                 || to_fetch_any[0] && to_fetch_any[2]
                                                                 || to_fetch_any[1] && to_fetch_any[2])
-                                      || fetch_count == 2'd1 && !(|to_fetch_any[2:0]));
+                                      || fetch_used == 2'd1 && !(|to_fetch_any[2:0]));
     decided = to_probe | to_fetch_any | to_trunc;
     open_waits = c2_request.open && !c2_request.recheck && !decided[0];
     all_free = c2_state[0] == SS_FREE && c2_state[1] == SS_FREE && c2_state[2] == SS_FREE
@@ -1518,7 +1534,8 @@ module ftc_probe_q (
       end else if ((!recheck_valid || push_recheck) && pass_member == 2'd3) begin
         pass_valid <= 1'b0;
       end
-      recheck_wait <= recheck_valid && !push_recheck ? recheck_wait + 6'(!recheck_wait[5]) : 6'd0;
+      recheck_wait <= recheck_valid && !push_recheck ? {recheck_wait[5] | &recheck_wait[4:0], recheck_wait[4:0] + 5'd1}
+                                                     : 6'd0;
     end
     if (!pass_valid) begin
       pass_group <= take_group;
@@ -1532,10 +1549,12 @@ module ftc_probe_q (
     end
   end
 
-  // Stop the beats for a gap when none has come for 32 cycles
+  // Stop one beat for a gap when none has come for 32 cycles
   // Most requests find a gap within a few cycles, and an earlier stall costs
-  // more beats than it saves.
-  assign recheck_stall = recheck_wait[5];
+  // more beats than it saves. The gap reaches the push about five cycles
+  // after the stall, so the stall lasts one cycle, and comes again every 32
+  // cycles if the gap was taken by something else.
+  assign recheck_stall = recheck_wait == 6'd32;
   assign busy = count != 5'd0 || |queue_valid || iss_valid;
 
   // An issued window still finds its lines in the slots it names
@@ -1595,5 +1614,8 @@ module ftc_probe_q (
   end
 
   assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) places_found);
+
+  // No more than two fetch entries wait in the queue
+  assert property (@(posedge clk) disable iff (!checking || rst_n !== 1'b1) $countones(queue_valid & fetch_place) <= 2);
 
 endmodule

@@ -52,6 +52,7 @@ package ftc_tb_bench_pkg;
   localparam real BUDGET_STOPS_B = 10000.0;
   localparam real BUDGET_STOPS_A = 10000.0;
   localparam real BUDGET_REOPEN = 45000.0;
+  localparam real BUDGET_FETCH_RATE = 45000.0;
 
   // Cycles into an input stop after which the ID of a held open is freed
   localparam int ROGUE_WAIT = 20;
@@ -60,6 +61,17 @@ package ftc_tb_bench_pkg;
   // The workload, at about one window a beat, is listed at 84.1%, and one
   // window an object asks less of the sequencer.
   localparam real TAKEN_MIN_PCT = 84.1;
+
+  // Sustained rate cases: objects in flight, warm-up and window in cycles,
+  // and the lowest share of offered beats taken
+  localparam int RATE_ACTIVE = 64;
+  localparam int RATE_WARM_UP = 2000;
+  localparam int RATE_WINDOW = 10000;
+  localparam real RATE_MIN_PCT = 99.0;
+
+  // End of a PE optional header past e_lfanew: signature, file header and
+  // the 0xe0 bytes that the file header gives as the optional header's size
+  localparam int PE_HEADERS_END = 24 + 224;
 
   localparam int BEAT_ORIGINAL = 0;
   localparam int BEAT_REPLY = 1;
@@ -239,6 +251,7 @@ package ftc_tb_bench_pkg;
     longint      stalled_cycles;
     int          stall_run;
     int          stall_run_max;
+    int          stall_count;
     longint      ready_seen_cycle;
 
     // Input stops: a bound on offered beats waiting for seg_ready, the
@@ -373,6 +386,8 @@ package ftc_tb_bench_pkg;
         stall_run++;
       else
         stall_run = 0;
+      if (stall_run == 1)
+        stall_count++;
       if (stall_run > stall_run_max)
         stall_run_max = stall_run;
       if (port.seg_ready)
@@ -2326,8 +2341,8 @@ package ftc_tb_bench_pkg;
       check_drops();
     endtask
 
-    // Cases of the port rules: waiting fetches, drops, drains, input stops
-    // and reopened IDs
+    // Cases of the port rules: waiting fetches, drops, drains, input stops,
+    // reopened IDs and the sustained rate
 
     function bit chosen(input string name);
       if (case_name == name)
@@ -2422,10 +2437,14 @@ package ftc_tb_bench_pkg;
     ftc_object   stop_short [$];
     ftc_object   reopen_early [$];
     ftc_object   reopen_late [$];
+    ftc_object   rate_files [$];
+    ftc_object   rate_zip_files [$];
+    string       rate_misses [$];
 
     task test_port_rules();
       ftc_object objects [$];
       int order [$];
+      longint unsigned stream_saved;
       watchdog_ns = 30000.0;
       stop_on_error = 1;
       start_up();
@@ -2458,8 +2477,16 @@ package ftc_tb_bench_pkg;
         reopen_early.push_back(make_plain(between(33, 64)));
       for (int i = 0; i < 400; i++)
         reopen_late.push_back(make_plain(between(225, 256)));
+
+      // Rate files from a random stream of their own, so that the cases
+      // before them keep their stimulus
+      stream_saved = ftc_tb_pkg::rng;
+      rng_seed(stream_saved);
+      make_rate_files(2, rate_files);
+      make_rate_files(3, rate_zip_files);
+      ftc_tb_pkg::rng = stream_saved;
       objects = {owing, fetch_stream, fetch_mixed, pe_files, drop_short, drop_mixed, drop_again, drain_late, finished,
-                 stop_stream, stop_short, reopen_early, reopen_late};
+                 stop_stream, stop_short, reopen_early, reopen_late, rate_files, rate_zip_files};
       prepare(objects, 0);
 
       // Run the cases one after another, each from an idle block
@@ -2481,6 +2508,15 @@ package ftc_tb_bench_pkg;
         case_stops_a();
       if (chosen("reopen"))
         case_reopen();
+      if (chosen("fetch_rate"))
+        case_fetch_rate("fetch_rate", "OLE and PE files", rate_files);
+      if (chosen("fetch_rate_zip"))
+        case_fetch_rate("fetch_rate_zip", "OLE files, PE files and ZIP archives", rate_zip_files);
+
+      // Rates below the limit fail only here, so that a run, which stops at
+      // its first error, still measures both rate cases
+      foreach (rate_misses[i])
+        fail(rate_misses[i]);
     endtask
 
     // Objects that wait for their fetches must not hold up other beats
@@ -2816,6 +2852,123 @@ package ftc_tb_bench_pkg;
       reopen_first = 1;
       queue_phase(reopen_late);
       wait_done(40000);
+      end_case();
+    endtask
+
+    // Sustained rate of one beat a cycle
+
+    // Random bytes up to size, and beats in byte order over 1460-byte
+    // segments at a random phase, four beats a group
+    function void lay_out_in_order(input ftc_object obj, input int size);
+      int old_size;
+      old_size = obj.length();
+      obj.data = new[size](obj.data);
+      for (int i = old_size; i < size; i++)
+        obj.data[i] = 8'(rand32());
+      obj.cut_segments(below(1460));
+      obj.beats.delete();
+      obj.add_range(0, size, 0);
+      foreach (obj.beats[i])
+        obj.beats[i].group = 16'(i / 4);
+      obj.finish();
+      obj.group_gap = 0;
+    endfunction
+
+    // OLE file, PE file or ZIP archive of the rate cases
+    function ftc_object make_rate_file(input int kind);
+      ftc_object obj;
+      int lfanew;
+      case (kind)
+        0: begin
+          obj = make_ole(below(4), 0, 0);
+          lay_out_in_order(obj, obj.length() + between(200, 800));
+        end
+        1: begin
+          lfanew = 32 * between(2, 15);
+          obj = make_pe(lfanew, chance(50), 0, 0);
+          lay_out_in_order(obj, lfanew + PE_HEADERS_END + between(200, 800));
+        end
+        default: begin
+          obj = make_zip(between(2, 5), 0, 0);
+          lay_out_in_order(obj, obj.length());
+        end
+      endcase
+      return obj;
+    endfunction
+
+    // Files of the kinds in turn, enough to keep RATE_ACTIVE in flight
+    // through the window. At one beat a cycle, at most RATE_WARM_UP +
+    // RATE_WINDOW beats are taken by its end, and the objects in flight
+    // then hold at most RATE_ACTIVE times the longest object.
+    function void make_rate_files(input int kinds, inout ftc_object files [$]);
+      int beats;
+      int longest;
+      beats = 0;
+      longest = 0;
+      for (int i = 0; beats <= RATE_WARM_UP + RATE_WINDOW + RATE_ACTIVE * longest; i++) begin
+        ftc_object obj;
+        obj = make_rate_file(i % kinds);
+        files.push_back(obj);
+        beats += obj.beats.size();
+        if (obj.beats.size() > longest)
+          longest = obj.beats.size();
+      end
+    endfunction
+
+    // Objects in byte order, RATE_ACTIVE in flight, a beat offered every
+    // cycle, fetch_ready and rep_ready always high and every reply sent as
+    // soon as its request is taken; the share of offered beats taken over a
+    // window after a warm-up
+    task case_fetch_rate(input string name, input string kinds, input ftc_object files [$]);
+      longint window_start;
+      longint resent_before;
+      int fetches_before;
+      int window;
+      real rate;
+      begin_case(BUDGET_FETCH_RATE);
+      $display("[%0d] %s: %0d %s in byte order, %0d in flight, a beat offered every cycle, every reply sent at once",
+               cycle, name, files.size(), kinds, RATE_ACTIVE);
+      stop_bound = HANG_CYCLES;
+      stop_fail = 1;
+      stop_case = name;
+      auto_traffic = 1;
+      hold_valid = 1;
+      max_active = RATE_ACTIVE;
+      keep_active = 1;
+      queue_phase(files);
+      wait_cycles(RATE_WARM_UP);
+
+      // Measured window
+      offered = 0;
+      taken = 0;
+      stall_count = 0;
+      stall_run_max = 0;
+      resent_before = resent_beats;
+      fetches_before = fetch_total;
+      window_start = cycle;
+      $display("[%0d] %s: warm-up of %0d cycles over, %0d objects launched, window of %0d cycles starts", cycle, name,
+               RATE_WARM_UP, files.size() - launch_queue.size(), RATE_WINDOW);
+      wait_cycles(RATE_WINDOW);
+      window = int'(cycle - window_start);
+      rate = 100.0 * real'(taken) / real'(offered);
+      $display("[%0d] %s: beat rate %0.2f%% over %0d cycles (limit %0.0f%%)", cycle, name, rate, window, RATE_MIN_PCT);
+      $display("[%0d] %s: %0d of %0d offered beats taken, %0d of them re-sent, %0d fetches; seg_ready low under a beat %0d times, the longest %0d cycles",
+               cycle, name, taken, offered, resent_beats - resent_before, fetch_total - fetches_before, stall_count,
+               stall_run_max);
+      if (offered != window)
+        fail($sformatf("%s: a beat offered in %0d of the %0d cycles of the window, not at full rate", name, offered,
+                       window));
+      if (launch_queue.size() == 0)
+        fail($sformatf("%s: every object launched before the end of the window, fewer than %0d in flight", name,
+                       RATE_ACTIVE));
+      if (rate < RATE_MIN_PCT)
+        rate_misses.push_back($sformatf("%s: beat rate %0.2f%% over %0d cycles, below %0.0f%% (seg_ready low %0d times, the longest %0d cycles)",
+                                        name, rate, window, RATE_MIN_PCT, stall_count, stall_run_max));
+
+      // Finish the objects in flight
+      launch_queue.delete();
+      wait_done(20000);
+      $display("[%0d] %s: objects in flight finished", cycle, name);
       end_case();
     endtask
 
