@@ -2,7 +2,7 @@
 
 TOP_RESULTS = $(BUILD)/top/results/asap7/ftc_top/base
 TOP_PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/results/asap7/ftc_$(partition)/base/6_final.gds)
-.PHONY: top-cts top-grt top-route top-eco top-buffer-round top-final top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-mend top-buffer-round top-final top-signoff
 
 top-cts:
 	$(call orfs,top,place do-cts)
@@ -59,7 +59,21 @@ top-eco:
 	  FTC_ECO_SOURCE=5_7_last FTC_ECO_STAGE=5_8_reset_scan)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_9_reroute $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_8_reset_scan FTC_ECO_STAGE=5_9_reroute)
-	cp $(TOP_RESULTS)/5_9_reroute.odb $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory top-mend
+
+# The listed repair (eco_mend.txt, from sign-off of 5_9_reroute on
+# top-route-11): clock delay taken out ahead of the report buffer's
+# registers, two late port registers moved up one level of their tree,
+# delay buffers on the hold misses, Vt swaps and one larger flop for setup
+# and slew, the net beside the trunk routed again from a new global route,
+# and the grid's V7 arrays given their M7 enclosure. Then the trunk's
+# neighbours are looked for once more.
+top-mend:
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_mend.tcl RUN_LOG_NAME_STEM=5_10_mend $(TOP_LATE_VT) NUM_CORES=12 \
+	  FTC_ECO_SOURCE=5_9_reroute FTC_ECO_STAGE=5_10_mend FTC_ECO_MEND=$(CURDIR)/flow/top/eco_mend.txt)
+	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_11_reroute $(TOP_LATE_VT) NUM_CORES=12 \
+	  FTC_ECO_SOURCE=5_10_mend FTC_ECO_STAGE=5_11_reroute)
+	cp $(TOP_RESULTS)/5_11_reroute.odb $(TOP_RESULTS)/5_route.odb
 
 # Mend slew, setup and hold with sizes and buffers, and route the level
 # again from the updated guides, ahead of top-eco's swaps. On top-route-7 the
