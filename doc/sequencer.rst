@@ -264,8 +264,8 @@ after the beat.
      - issue entry, slot busy
    * - waiting
      - not ready, object closed, ``o + 48`` <= end, fewer than two fetch
-       entries in the queue, among the resolution stage's new entries and
-       among the lower slots' decisions
+       entries in the queue and among the lower slots' decisions, and no
+       fetch entry of the resolution stage at the same edge
      - fetch entry, slot busy
    * - waiting
      - not ready, object closed, ``o + 48`` <= end, otherwise
@@ -291,12 +291,11 @@ A fetch entry can wait in the queue for as long as the engine holds
 ``fetch_ready`` low, or until re-sent beats free entries of the table of
 owed reply beats. The queue therefore holds two fetch entries at most, so
 that at least four places stay for issue entries and every check can
-commit. The resolution stage makes fetch entries too, for children and
-retries (see Resolution stage), and its entries take the ones left ahead
-of the check in C2, since both enter at the same edge. A probe that would
-be a further fetch entry becomes a retry entry, which always leaves. The
-limit only chooses between the two kinds, so it does not change which
-decisions take places in the queue.
+commit. The resolution stage makes fetch entries too, for children, while
+the queue holds none, and the check in C2 then makes none at the same edge.
+A probe that would be a further fetch entry becomes a retry entry, which
+always leaves. The limit only chooses between the two kinds, so it does
+not change which decisions take places in the queue.
 
 A check that finds too little room, or that is refused admission, holds in
 C2 and is decided again in the next cycle. The stages behind it stop, and
@@ -364,9 +363,9 @@ The issue queue holds eight entries of four kinds.
      - the truncated flag is set, the slot is freed
    * - retry
      - always
-     - a fetch entry of the same probe while the queue has one left,
-       otherwise the probe is written back, the slot waits and the
-       object's group is marked for a fetch
+     - while a fetch credit is left and ``fetch_room`` is 1, it leaves as a
+       fetch entry and takes the credit. Otherwise the probe is written
+       back, the slot waits and the object's group is marked for a fetch
 
 The oldest entry that may leave goes into the issue register. Entries keep
 their places until they issue, and an age matrix gives the order. The
@@ -492,7 +491,7 @@ For an issue entry the resolution stage does the following, in this order:
 5. Any other child is ready if both its lookup and its byte test pass. A
    ready child goes to the issue queue as an issue entry. A child of a
    closed object that is not ready goes as a fetch entry while the queue
-   has one left, and as a retry entry otherwise. Any other child waits in
+   holds none, and as a retry entry otherwise. Any other child waits in
    its slot.
 6. If no slot is occupied afterwards, it parks the report word in slot 3,
    and if the object is closed it asks for the report.
@@ -504,13 +503,12 @@ would wake, the resolution stage has its object checked again at once (see
 Checks of single objects), and that check makes the child an issue, fetch
 or truncation entry.
 
-A retry entry comes back to the resolution stage once. It becomes a fetch
-entry of the same probe while the queue has one left, and otherwise writes
-the probe back into its slot, which waits for a check of its object. Only
-this second form needs a check of a single object, and it waits for the
-queue to hold no fetch entry. With ``fetch_ready`` high and replies sent at
-once, the children and retries of closed objects therefore leave through
-fetch entries, and beats keep being taken at one a cycle.
+A retry entry leaves as a fetch entry when a fetch credit is left and
+``fetch_room`` is 1. Only a retry that finds no credit or no room writes its
+probe back into its slot at the resolution stage, where it waits for a check
+of its object once the queue holds no fetch entry. With ``fetch_ready`` high and
+replies sent at once, the children of closed objects therefore leave as
+fetches, and beats keep being taken at one a cycle.
 
 Close
 -----
@@ -662,7 +660,7 @@ follows:
      - a check gave up its admission
      - always
    * - fetch
-     - a retry entry resolved while the queue had no fetch entry left
+     - a retry entry left without a fetch credit
      - no fetch entry is in the issue queue
 
 The marks are kept for groups of four IDs, and every object of a marked

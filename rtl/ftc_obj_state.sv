@@ -53,7 +53,7 @@ module ftc_obj_state (
   input  logic [7:0]             bc_obj,
   input  logic [20:0]            bc_end,
   input  logic [1:0]             u_room,
-  input  logic [1:0]             u_fetch_room,
+  input  logic                   u_fetch_ok,
 
   output logic                   st_re,
   output logic [6:0]             st_raddr,
@@ -181,10 +181,7 @@ module ftc_obj_state (
   logic [20:0] end_now;
   logic [3:0]  free;
   logic [1:0]  room;
-  logic [1:0]  fetch_left;
   logic [1:0][1:0] push_kind;
-  logic        retry_fetch;
-  logic        retry_wait;
   logic [1:0]  made;
   logic [1:0][1:0] made_slot;
   logic [1:0][31:0] made_probe;
@@ -404,10 +401,7 @@ module ftc_obj_state (
     write_slot = '0;
     write_entry = '0;
     room = u_room;
-    fetch_left = u_fetch_room;
     push_kind = {QK_PROBE, QK_PROBE};
-    retry_fetch = 1'b0;
-    retry_wait = 1'b0;
     free = '0;
     step = current.step;
 
@@ -420,21 +414,12 @@ module ftc_obj_state (
         write_slot[0] = resolving.pslot;
         write_entry[0] = resolving.probe;
       end
-      // Make the fetch entry of a retry while the queue has one left, or
-      // put the probe back to wait for a check of its object
       QK_RETRY: begin
         u_ss_mask[resolving.pslot] = 1'b1;
+        u_ss_value[resolving.pslot] = SS_WAIT;
         write[0] = 1'b1;
         write_slot[0] = resolving.pslot;
         write_entry[0] = resolving.probe;
-        if (resolving.valid && fetch_left != 2'd0 && room != 2'd0) begin
-          u_push[0] = 1'b1;
-          retry_fetch = 1'b1;
-          u_ss_value[resolving.pslot] = SS_BUSY;
-        end else begin
-          u_ss_value[resolving.pslot] = SS_WAIT;
-          retry_wait = 1'b1;
-        end
       end
       QK_TRUNC: begin
         updated.truncated = 1'b1;
@@ -477,11 +462,11 @@ module ftc_obj_state (
 
         // Queue each child that is ready, or a fetch of its bytes
         // A child of a closed object whose bytes have left the history becomes
-        // a fetch entry while the issue queue has one left, and a retry entry
-        // otherwise, which comes back here once. Any other child that is not
-        // ready, or that finds no room, waits. After the close nothing would
-        // wake it, so its object is checked again, and that check, which needs
-        // a cycle without a beat, decides it.
+        // a fetch entry while the issue queue holds none, and a retry entry
+        // otherwise, which leaves as a fetch when a credit is left. Any other
+        // child that is not ready, or that finds no room, waits. After the
+        // close nothing would wake it, so its object is checked again, and
+        // that check, which needs a cycle without a beat, decides it.
         for (int c = 0; c < 2; c++) begin
           if (made[c]) begin
             if (close_hit ? past_close[c] : resolving.closed && past_own[c]) begin
@@ -500,12 +485,7 @@ module ftc_obj_state (
                 u_push[c] = 1'b1;
                 u_ss_value[made_slot[c]] = SS_BUSY;
                 room = room - 1'b1;
-                if (fetch_left != 2'd0) begin
-                  push_kind[c] = QK_FETCH;
-                  fetch_left = fetch_left - 1'b1;
-                end else begin
-                  push_kind[c] = QK_RETRY;
-                end
+                push_kind[c] = u_fetch_ok ? QK_FETCH : QK_RETRY;
               end else begin
                 u_ss_value[made_slot[c]] = SS_WAIT;
                 u_rescan = u_rescan || closed_now;
@@ -524,11 +504,6 @@ module ftc_obj_state (
       u_push_pslot[c] = made_slot[c];
       u_push_probe[c] = {s1_sel, c == 0 ? s1_kind : 1'b0, s1_rule, s1_offset[c]};
       u_push_hslot[c] = s1_slot[c];
-    end
-    if (retry_fetch) begin
-      u_push_kind[0] = QK_FETCH;
-      u_push_pslot[0] = resolving.pslot;
-      u_push_probe[0] = resolving.probe;
     end
 
     report_word = {updated.class_id, updated.rule, updated.step, updated.dropped, updated.fetched,
@@ -551,7 +526,7 @@ module ftc_obj_state (
   assign u_rep_obj = resolving.obj;
   assign u_rep_word = report_word;
   assign u_fetch = resolving.valid && resolving.kind == QK_FETCH;
-  assign u_retry = resolving.valid && retry_wait;
+  assign u_retry = resolving.valid && resolving.kind == QK_RETRY;
   assign u_fetch_beats = resolving.probe[4:0] > 5'd16 ? 2'd3 : 2'd2;
 
   // Commit records, newest first

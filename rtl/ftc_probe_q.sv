@@ -78,7 +78,7 @@ module ftc_probe_q (
   input  logic [20:0]            u_push_end,
   output logic [1:0]             u_room,
   input  logic                   u_rescan,
-  output logic [1:0]             u_fetch_room,
+  output logic                   u_fetch_ok,
   input  logic                   u_retry,
   input  logic                   rep_room,
   input  logic                   miss_resolve,
@@ -316,6 +316,8 @@ module ftc_probe_q (
   logic [2:0]  credits_next;
   logic        fetch_issued;
   logic [QPLACES-1:0] fetch_place;
+  logic [QPLACES-1:0] retry_place;
+  logic        retry_fetch;
   logic        issued_close;
   logic        tag_clear;
 
@@ -346,7 +348,7 @@ module ftc_probe_q (
   logic        fetch_busy_q;
   logic        rep_room_q;
   logic [1:0]  fetch_count;
-  logic [1:0]  fetch_used;
+  logic        child_fetch;
   logic        b_kill;
   logic        c1_kill;
   logic        c2_kill;
@@ -936,13 +938,15 @@ module ftc_probe_q (
   // A fetch entry may wait there for a credit or for room in the table of
   // owed reply beats for as long as the engine holds fetch_ready low, so
   // more of them would fill the queue and stop every check. A further fetch
-  // of a check becomes a retry entry, which always leaves, puts its probe
-  // back to wait at the resolution stage, and has the object checked again
-  // once the queue holds no fetch entry. The limit then picks only an
-  // entry's kind, not whether the probe takes a place.
+  // of a check becomes a retry entry, which always leaves, as a fetch when a
+  // credit is left, and otherwise puts its probe back to wait at the
+  // resolution stage and has the object checked again once the queue holds
+  // no fetch entry. The limit then picks only an entry's kind, not whether
+  // the probe takes a place.
   always_comb begin
     for (int i = 0; i < QPLACES; i++) begin
       fetch_place[i] = queue[i].kind == QK_FETCH;
+      retry_place[i] = queue[i].kind == QK_RETRY;
     end
     fetch_busy = |(queue_valid & fetch_place);
     fetch_count = '0;
@@ -953,19 +957,11 @@ module ftc_probe_q (
     end
   end
 
-  // Offer the resolution's children the fetch entries left, ahead of C2
-  // Its fetch entries enter at the same edge as C2's decisions, which count
-  // them. This only picks the kind of C2's new entries.
-  assign u_fetch_room = 2'd2 - fetch_count;
-
-  always_comb begin
-    fetch_used = fetch_count;
-    for (int p = 0; p < 2; p++) begin
-      if (u_push[p] && u_push_kind[p] == QK_FETCH && fetch_used != 2'd2) begin
-        fetch_used = fetch_used + 1'b1;
-      end
-    end
-  end
+  // Let the resolution's children make fetch entries while none waits
+  // They enter at the same edge as C2's decisions, and C2 then makes none,
+  // which only picks the kind of its new entries.
+  assign u_fetch_ok = fetch_count == 2'd0;
+  assign child_fetch = u_push[0] && u_push_kind[0] == QK_FETCH || u_push[1] && u_push_kind[1] == QK_FETCH;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -976,14 +972,14 @@ module ftc_probe_q (
                     && !c2_inert;
       fetch_left[k] = c2_state[k] == SS_FETCH && !ready[k] && !late[k];
     end
-    to_fetch[0] = to_fetch_any[0] && fetch_used != 2'd2;
-    to_fetch[1] = to_fetch_any[1] && (fetch_used == 2'd0 || fetch_used == 2'd1 && !to_fetch_any[0]);
-    to_fetch[2] = to_fetch_any[2] && (fetch_used == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1])
-                                      || fetch_used == 2'd1 && !(|to_fetch_any[1:0]));
-    to_fetch[3] = to_fetch_any[3] && (fetch_used == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1]
+    to_fetch[0] = to_fetch_any[0] && !child_fetch && fetch_count != 2'd2;
+    to_fetch[1] = to_fetch_any[1] && !child_fetch && (fetch_count == 2'd0 || fetch_count == 2'd1 && !to_fetch_any[0]);
+    to_fetch[2] = to_fetch_any[2] && !child_fetch && (fetch_count == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1])
+                                      || fetch_count == 2'd1 && !(|to_fetch_any[1:0]));
+    to_fetch[3] = to_fetch_any[3] && !child_fetch && (fetch_count == 2'd0 && !(to_fetch_any[0] && to_fetch_any[1]
                                                                 || to_fetch_any[0] && to_fetch_any[2]
                                                                 || to_fetch_any[1] && to_fetch_any[2])
-                                      || fetch_used == 2'd1 && !(|to_fetch_any[2:0]));
+                                      || fetch_count == 2'd1 && !(|to_fetch_any[2:0]));
     decided = to_probe | to_fetch_any | to_trunc;
     open_waits = c2_request.open && !c2_request.recheck && !decided[0];
     all_free = c2_state[0] == SS_FREE && c2_state[1] == SS_FREE && c2_state[2] == SS_FREE
@@ -1403,7 +1399,11 @@ module ftc_probe_q (
 
   // Issue register
   // Test the credits left for both outcomes of the pick
-  assign fetch_issued = |(oldest & fetch_place);
+  // A retry entry leaves as a fetch entry when a credit and room are left
+  // for it, so that only a retry that finds no credit or no room waits for
+  // a check
+  assign retry_fetch = |(oldest & retry_place) && credit_ok && fetch_room;
+  assign fetch_issued = |(oldest & fetch_place) || retry_fetch;
   assign credits_next = credits - 3'(fetch_issued) + 3'(fetch_credit);
 
   always_ff @(posedge clk) begin
@@ -1422,7 +1422,7 @@ module ftc_probe_q (
     probe_slot0 <= issued.hslot[0];
     probe_slot1 <= issued.hslot[1];
     probe_slot2 <= issued.hslot[2];
-    iss_kind <= issued.kind;
+    iss_kind <= retry_fetch ? QK_FETCH : issued.kind;
     iss_obj <= issued.obj;
     iss_pslot <= issued.pslot;
     iss_probe <= issued.probe;

@@ -174,7 +174,7 @@ module ftc_seq (
   logic [20:0]            u_push_end;
   logic [1:0]             u_room;
   logic                   u_rescan;
-  logic [1:0]             u_fetch_room;
+  logic                   u_fetch_ok;
   logic                   u_retry;
   logic                   bc_valid;
   logic [7:0]             bc_obj;
@@ -523,7 +523,7 @@ module ftc_seq (
     .u_push_end     (u_push_end),
     .u_room         (u_room),
     .u_rescan       (u_rescan),
-    .u_fetch_room   (u_fetch_room),
+    .u_fetch_ok     (u_fetch_ok),
     .u_retry        (u_retry),
     .rep_room       (rep_room),
     .miss_resolve   (miss_resolve),
@@ -637,7 +637,7 @@ module ftc_seq (
     .bc_obj          (bc_obj),
     .bc_end          (bc_end),
     .u_room          (u_room),
-    .u_fetch_room    (u_fetch_room),
+    .u_fetch_ok      (u_fetch_ok),
     .st_re           (st_re),
     .st_raddr        (st_raddr),
     .st_we           (st_we),
