@@ -9,10 +9,11 @@
 #   size INST MASTER     a new master; a Vt twin of the same size keeps
 #                        every wire, another size is legalized and its nets
 #                        routed again
-#   buffer PIN MASTER    a new buffer ahead of a load pin, beside it
+#   buffer PIN MASTER    a new buffer ahead of a load pin, beside the pin
 #   reconnect PIN DRIVER a load pin taken onto the net of another driver pin
-#   reroute NET          the net loses its wires and guides and is routed
-#                        again from a new global route
+#   move INST X Y        a cell moved near a point (um) and legalized there
+#   reroute NET          the net loses its wires and is routed again from
+#                        a new global route
 #
 # The list is written from sign-off of the stage before, and each line says
 # why in a comment above it.
@@ -71,6 +72,7 @@ proc vt_base { master } {
 }
 
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 set touched [dict create]
@@ -128,7 +130,9 @@ while { [gets $handle line] >= 0 } {
       set pin [get_pins $pin_name]
       set net_before [get_full_name [get_nets -of_objects $pin]]
       set name mend_buffer_[incr buffers]
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
       insert_buffer -buffer_cell $master_name -load_pins [list $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name $name -net_name ${name}_net
@@ -149,9 +153,21 @@ while { [gets $handle line] >= 0 } {
       dict set touched [$new getName] $new
       puts "Mend: $pin_name from [$old getName] onto [$new getName]"
     }
+    move {
+      lassign $words - name x y
+      set inst [find_inst $name]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $inst setPlacementStatus PLACED
+      puts "Mend: $name moved to $x $y"
+    }
     reroute {
+      # Take one pin off the net and back, so that the incremental global
+      # router gives it a new guide
       lassign $words - name
       set net [find_net $name]
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
       dict set touched [$net getName] $net
       puts "Mend: $name to be routed again"
     }
@@ -174,7 +190,8 @@ foreach inst [$block getInsts] {
   if { ![dict exists $before $name] || [$inst getPlacementStatus] != "PLACED" } {
     continue
   }
-  if { [vt_base [lindex [dict get $before $name] 0]] == [vt_base [[$inst getMaster] getName]] } {
+  lassign [dict get $before $name] old_master old_location
+  if { [vt_base $old_master] == [vt_base [[$inst getMaster] getName]] && $old_location == [$inst getLocation] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -215,7 +232,6 @@ dict for {name net} $touched {
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
-  $net clearGuides
 }
 puts "Mend: $changed new, resized or moved cells, [dict size $touched] nets to route again"
 if { [info exists ::env(FTC_ECO_DRY_RUN)] && $::env(FTC_ECO_DRY_RUN) } {
