@@ -712,7 +712,7 @@ Channels and layers
      - Width (planned)
      - Carries
    * - Between the lane rows
-     - 9.72 um (``top-route-11``; 12 um in ``top-route-10``; see Sizes and margins)
+     - 9.72 um (see Sizes and margins)
      - Pins of the north lanes, reached on M7
    * - Between the lanes of a row
      - 12 um
@@ -851,16 +851,15 @@ um2 (run record "Sizing from the first synthesis", section Top). The die is
 twice as wide as it is tall, and the outline script adds 0.27 um rows to the
 core until the west column holds the sequencer with its channel and the
 segment region has its area. This gives a core of 477.90 x 237.87 um and, with
-1.08 um margins, a die of 480.06 x 240.03 um (115,229 um2), which is the die
-of the routed tops ``top-route-10`` and ``top-route-11``.
+1.08 um margins, a die of 480.06 x 240.03 um (115,229 um2).
 
 The lane block with its channel takes 255.6 um of the core width, which
 leaves a west column 222.3 um wide. It holds the sequencer (124.8 um) and
 its channel with 85.4 um to spare. The segment region below the sequencer is
 40.8 um tall (9,061 um2). The segment region's area sets the die height, and
-the east stack's 31.7 um of spare height goes to the strip, which was 61.7 um
-tall in ``top-route-10``, before the move below. All of these figures follow the partition outlines
-and are derived again whenever one changes.
+the east stack's 31.7 um of spare height goes to the strip. All of these
+figures follow the partition outlines and are derived again whenever one
+changes.
 
 The top's M8 straps lie over the partitions' M6 straps (section Power grid),
 so every partition's straps must lie on one 5.4 um grid. The sequencer keeps
@@ -870,8 +869,7 @@ multiple of 5.4 um, so the widest channel between the rows that keeps both
 rows on the grid and stays within 12 um is 9.72 um. The north lanes move
 down 1.614 um, which leaves a band at the north core edge with a keep-out,
 and the south lanes move up 0.666 um, so the strip is 62.37 um tall. The die
-does not change. These moves are made by the floorplan script, and
-``top-route-11`` is laid out with them (``top-route-10`` was not).
+does not change. These moves are made by the floorplan script.
 
 Static IR drop may be at most 3% of the supply on each rail. The drops of the
 two levels add, so the budget is shared as 2% in the top's grid (M9 down to a
@@ -953,13 +951,15 @@ and 8 ps of hold uncertainty, 5% OCV and 10% on the typical-only SRAM views.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d6c5e51``. It mends five faults of the
-sequencer and the top's input stage that simulation at the ports found in
-the RTL of the earlier freeze, ``3b260d4`` (run record ``workload-3``). The
-lane's RTL is the same in both, and the lane of ``lane-route-2`` is built
-from it. The sequencer of ``seq-route-5`` and the top of ``top-route-11``
-are laid out from ``d6c5e51``; ``top-route-10`` is of ``3b260d4`` and of
-the sequencer of ``seq-route-4``.
+The RTL is frozen at commit ``d339448``. Against the earlier freeze,
+``3b260d4``, it mends five faults of the sequencer and the top's input stage
+that simulation at the ports found (run record ``workload-3``), and keeps
+one beat a cycle under fetch-heavy traffic at full rate (run record
+``workload-4``). The lane's RTL is the same in both, and the lane of
+``lane-route-2`` is built from it. The sequencer of ``seq-route-6`` is laid
+out from this commit. The top's own RTL has not changed since ``d6c5e51``,
+and the top of ``top-route-11`` is that commit's layout with the sequencer
+of ``seq-route-6`` merged in by its routed repair.
 After the freeze,
 an RTL change needs a reason from a report, a review or a failing test, and
 it reopens the layout of every level that it touches. Changes to the routed

@@ -96,3 +96,9 @@ top,cts,-92.1,,-0.04,,,,top-route-11 (flow timing; 8068 hold buffers in the tree
 top,grt,-47.3,,1.8,0,,,top-route-11 (flow timing after the global route's repair; 700037 um)
 top,route,-61.2,,-44.7,,1,,top-route-11 (flow timing on the extracted detailed route; hold on rep_ready against the constraints' stale reference; one router short on M6)
 top,eco,6.1,0.0,,,,,top-route-11 (1652 SLVT swaps; flow timing)
+seq,place,-48.8,-24721,,,,,seq-route-6 (commit d339448; flow timing after the placement repair; 12 threads)
+seq,cts,-101.5,,9.8,,,,seq-route-6 (flow timing after the tree's hold repair)
+seq,grt,-124.9,,9.7,0,,,seq-route-6 (flow timing after the global route's repair; 656151 um)
+seq,route,-127.7,,1.8,,0,,seq-route-6 (extracted, before the repair; 12 threads)
+seq,eco,-7.7,-17.0,,,,,seq-route-6 (23450 SLVT swaps, 30.0%; flow timing)
+seq,eco,3.7,,2.5,,0,10570,seq-route-6 (61 listed Vt swaps; recorded sign-off, OPEN; setup at SS and hold at FF)

@@ -10,17 +10,17 @@ ftc_lane,setup_slack_ns,0.005717
 ftc_lane,synth_cells,13392
 ftc_lane,timed_endpoints,10454
 ftc_lane,wire_length_um,117532
-ftc_seq,cell_area_um2,10505.6
+ftc_seq,cell_area_um2,10569.7
 ftc_seq,core_area_um2,22591.8
 ftc_seq,die_area_um2,23259.2
 ftc_seq,excepted_endpoints,0
 ftc_seq,exceptions,4
-ftc_seq,hold_slack_ns,0.001598
+ftc_seq,hold_slack_ns,0.002518
 ftc_seq,period_ns,0.8889
-ftc_seq,setup_slack_ns,0.003554
-ftc_seq,synth_cells,70178
-ftc_seq,timed_endpoints,64489
-ftc_seq,wire_length_um,508257
+ftc_seq,setup_slack_ns,0.003719
+ftc_seq,synth_cells,70549
+ftc_seq,timed_endpoints,64513
+ftc_seq,wire_length_um,519477
 ftc_top,cell_area_um2,6580.74
 ftc_top,core_area_um2,113678
 ftc_top,die_area_um2,115229

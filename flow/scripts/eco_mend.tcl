@@ -233,7 +233,26 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "Mend: $changed new, resized or moved cells, [dict size $touched] nets to route again"
+# Take one pin of each net without wires off the net and back, so that the
+# incremental global router routes it. A net that it does not see as
+# changed keeps only its old guide, and a database read from DEF has none:
+# on a first trial 56 such nets were left open, which sign-off's
+# parasitics check found.
+set dirty 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] != "NULL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0 } {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr dirty
+}
+puts "Mend: $changed new, resized or moved cells, [dict size $touched] nets to route again, $dirty given to the global router"
 if { [info exists ::env(FTC_ECO_DRY_RUN)] && $::env(FTC_ECO_DRY_RUN) } {
   puts "Mend: dry run, nothing routed or written"
   exit
@@ -245,7 +264,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies and write the stage
+# A database read from DEF has lost the grid's connection rules, so they
+# are given again as the grid script gives them.
 filler_placement $::env(FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 orfs_write_db $results/$stage.odb
