@@ -9,7 +9,7 @@ Placement and pins
 ------------------
 
 The die is 480.06 x 240.03 um (115,229 um2), long side east-west, as routed
-in runs ``top-route-10`` and ``top-route-11``. The Specification, section Sizes and margins,
+in run ``top-route-11``. The Specification, section Sizes and margins,
 derives it from the partition stack.
 
 .. list-table::

@@ -263,3 +263,41 @@ VDD strap on M7 that the case adds, as it should.
    * - Chain lengths
      - 1,428 to 1,438
      - 1,434 to 1,469
+
+Listed repair and the sequencer of seq-route-6
+----------------------------------------------
+
+The repair of this layout is a stage of ``make top-eco`` on the routed
+database, ``make top-mend``: ``flow/scripts/eco_mend.tcl`` applies the list
+of ``flow/top/eco_mend.txt``, each group of which gives the miss that it
+mends, and gives every supply V7 array an M7 rectangle from 11 nm below its
+lowest cut to 11 nm above its highest (``flow/scripts/grid_v7_enclosure.tcl``,
+802 of 10,624 arrays). The list was written from the recorded sign-off above
+and from timing sessions on the final database with sign-off's extracted
+wires, one corner a session.
+
+A first form of the list, judged by sign-off's ``slack``, ``clocks``,
+``electrical``, ``routing`` and ``drc`` with the sequencer of
+``seq-route-5``, passed ``clocks`` (port skew within 44.4 ps at both
+corners once one tree-builder delay buffer ahead of the report buffer was
+out and two late cutter and pipeline registers were moved up one level),
+``electrical`` and ``drc`` (no V7.M7.EN.1 marker and no M8.L.1 marker on
+the 245 windows). It failed ``routing``: that form cleared the guides of the
+nets it routed again, and eight of them were left open. Its count-register
+hold buffers also cost up to 15.8 ps of setup at SS while those paths kept
+over 40 ps of hold, so the list keeps only the credit path's.
+
+With the sequencer of ``seq-route-6`` in place of ``seq-route-5`` (its views,
+abstract and GDS under ``build/seq``), sign-off's ``macros`` check found the
+new abstract's Vt-implant obstructions 0.27 um taller than those that this
+layout was made with, and the new views brought four misses at the top:
+nine history clock-gate enables from ``u_seq/wr_slot[1]`` (-21.0 ps), two
+configuration nets into the sequencer over the slew limit (0.384 ns) and
+hold into ``u_seq/beat_drop`` (-11.7 ps) and ``beat_open`` (-0.5 ps). The
+stage ``eco_views.tcl`` now writes the routed top as DEF and reads it back
+with the current LEFs when a partition's obstructions differ, and the list
+mends the four misses with larger drivers and delay buffers. A database
+read from DEF has no route guides and no supply connection rules: the next
+trial left 56 nets open and 309,542 supply pins of the new fillers on no
+net, so the stage now hands every net without wires to the global router
+and gives the grid's connection rules again.

@@ -73,7 +73,21 @@ proc vt_base { master } {
 
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
+
+# A database read from DEF has no route guides, and the incremental global
+# router then gives none to the nets that it routes (on a trial, 65 nets
+# stayed open). Such a database gets a whole global route after the edits,
+# which leaves every wire in place for the detailed router.
+set guided 0
+foreach net [$block getNets] {
+  if { [llength [$net getGuides]] > 0 } {
+    set guided 1
+    break
+  }
+}
+if { $guided } {
+  global_route -start_incremental
+}
 
 set touched [dict create]
 set edits 0
@@ -257,7 +271,12 @@ if { [info exists ::env(FTC_ECO_DRY_RUN)] && $::env(FTC_ECO_DRY_RUN) } {
   puts "Mend: dry run, nothing routed or written"
   exit
 }
-global_route -end_incremental -allow_congestion
+if { $guided } {
+  global_route -end_incremental -allow_congestion
+} else {
+  puts "Mend: no route guides in $source, so the whole level is routed globally"
+  global_route -allow_congestion
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
