@@ -423,7 +423,7 @@ bench under the signoff bench check, on the RTL of the landing commit.
        and M7, and routes them again, looking once more afterwards.
      - run, passes: sign-off routing check of ``top-route-9``, trial 6
        (one net routed again, beside a region tap's trunk wire on M7, and no
-       marker left). Run, fails: ``top-route-11``, where one wire-buffer
-       net (``u_cfg/wire_slew_22_net21529``) came back beside the trunk on
-       M6 after each of four routes with the rule, and sign-off's routing
-       check reports its one M6 spacing marker; open
+       marker left), and of ``top-route-11`` after its listed repair, which
+       moved the buffer of the one wire-buffer net
+       (``u_cfg/wire_slew_22_net21529``) that came back beside the trunk on
+       M6 after each of four routes with the rule

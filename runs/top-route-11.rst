@@ -301,3 +301,26 @@ read from DEF has no route guides and no supply connection rules: the next
 trial left 56 nets open and 309,542 supply pins of the new fillers on no
 net, so the stage now hands every net without wires to the global router
 and gives the grid's connection rules again.
+
+With both fixes, the repair's detailed route ended with no violation, no
+net was left without wires and the reroute stage found no net beside the
+trunk. Sign-off of the final form, run for its layout checks alone, passes
+all ten of them:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   figures: wire_length_um=6.1786e+05 setup_slack_ns=0.002156 hold_slack_ns=0.000218
+
+Not run on the final form: ``drc`` (it passed on the first form, whose grid
+patch is the same), the whole recorded ``signoff run``, the gate-level runs
+and the project's own checks. The hold margin at FF is 0.2 ps.

@@ -10,33 +10,35 @@ to 256 objects in flight with a 32-bit class report. It is built in ASAP7 at
 four times, and the sequencer `ftc_seq`, with 23 SRAM macros, memory BIST and
 scan. The flow is OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-**This design is not signed off.** The RTL is frozen at commit `d6c5e51`
-(Specification, section RTL freeze), which mends five faults of the
-sequencer and the top's input stage that simulation at the ports found in
-the RTL of the earlier freeze, `3b260d4`: waiting fetch entries that could
-stop the input for good, drops judged after the input stage, a drain that
-could stop with an object active, sweeps that stopped the input for about
-260 cycles, and a reopened ID that received its old object's report. The
-top testbench's `port_rules` run holds each of them (run record
-`workload-3`). The lane's RTL did not change: it was built again from this
-checkout, and its recorded `signoff run` ends OPEN with 21 checks passed,
-with the figures of `lane-route-2`. The mended sequencer is laid out again
-(`seq-route-5`: placed at -33.5 ps, routed, 30% SLVT swaps and five listed
-Vt swaps), and its recorded `signoff run` ends OPEN with 21 checks passed,
-`slack` (+3.6 ps setup, +1.6 ps hold), `lvs`, `drc`, `equiv` and `routing`
-among them. The top is laid out again on this RTL and these partitions
-(`top-route-11`), with the power grid of the Specification, section Power
-grid (M8 and M9, no supply strap on M7, held by the floorplan check), and
-the lane rows moved onto the sequencer's strap grid. Its recorded `signoff
-run` FAILS on the layout itself: hold at FF on `rep_ready` into the report
-buffer (-25.9 ps), port skew at FF (the report buffer's registers 50.5 ps
-after the mean clock arrival, limit 44.4 ps), setup at SS (-3.6 ps into
-four line registers of the cutter), 14 pins over the slew limit, one
-M6 spacing marker beside the clock trunk, and 248 DRC markers of the V7
-enclosure rule where the new grid joins M6 straps to M9 in the top's own
-regions (V7.M7.EN.1, on 245 of 1,225 windows). These are not mended yet
-(see Open items). The bench-dependent checks fail at every level on the
-workload rate. What is open is listed below and in `signoff/pending`.
+**This design is not signed off.** The RTL is frozen at commit `d339448`
+(Specification, section RTL freeze). Against the earlier freeze,
+`3b260d4`, it mends five faults of the sequencer and the top's input stage
+that simulation at the ports found (run record `workload-3`), and it takes
+one beat a cycle again under fetch-heavy traffic at full rate: children
+of closed objects leave as fetch entries instead of waiting for checks of
+their own objects, which stopped the input (88% on `d6c5e51`, 99.3% to
+100% now, `port_rules` cases `fetch_rate` and `fetch_rate_zip`, run record
+`workload-4`). The lane's RTL did not change, and its recorded `signoff
+run` ends OPEN with 21 checks passed, with the figures of `lane-route-2`.
+The sequencer is laid out again from this RTL (`seq-route-6`: placed at
+-48.8 ps, routed, 30.0% SLVT swaps and 61 listed Vt swaps), and its
+recorded `signoff run` ends OPEN with 21 checks passed, `slack` (+3.7 ps
+setup, +2.5 ps hold), `size` (11 cells under the limit), `lvs`, `drc`,
+`equiv` and `routing` among them. The top is not laid out again: it is the
+layout of `top-route-11` (made on `d6c5e51` with the views of
+`seq-route-5`), taken through a listed repair of its routed database and
+given the sequencer of `seq-route-6` (views, abstract and GDS). Sign-off of
+that layout, run for its layout checks alone (`signoff run --only` with
+`grid`, `parasitics`, `slack`, `electrical`, `clocks`, `routing`, `lvs`,
+`macros`, `equiv` and `placement`), passes all ten:
+setup +2.2 ps at SS, hold +0.2 ps at FF, port skew within its limit at both
+corners, no pin over the slew limit, no open net and no routing marker.
+Its `drc` passed on the first form of the repair (no marker of the V7
+enclosure rule that failed before), and a whole recorded `signoff run` of
+the final form has not been made, so `runs/signoff.csv` still holds the
+top's figures from before the repair.
+The bench-dependent checks fail at every level on the workload rate. What
+is open is listed below and in `signoff/pending`.
 
 ![Routed top, run top-route-11](runs/top-route-11.png)
 
@@ -56,27 +58,27 @@ on the south edge.
 |---|---|---|---|
 | Setup at SS, 5% OCV, 25 ps uncertainty, lane | 0 ps | +5.7 ps routed, in `signoff run` | `lane-route-2` |
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
-| Setup at SS, sequencer | 0 ps (placement: -45 ps) | `seq-route-5` (`d6c5e51`): +3.6 ps in the recorded `signoff run`; -33.5 ps placed, -107.2 ps routed before the SLVT swaps, -4.2 ps at output `wr_slot[3]` before the five listed swaps. `seq-route-4` (`3b260d4`): met, -104.0 ps routed before the swaps | `seq-route-5`, `seq-route-4` |
-| Hold at FF, sequencer | 0 ps | `seq-route-5`: +1.6 ps in the recorded `signoff run` (-0.9 ps on one scan link before the listed swaps) | `seq-route-5` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | `top-route-11` (`d6c5e51`): **-3.6 ps** in the recorded `signoff run` (4 endpoints, `u_seq/probe_slot0[2]` into `u_cutter/line0_q`), **-19.2 ps** in flat timing; -30.2 ps placed, 1,652 SLVT swaps. `top-route-10` (`3b260d4`): +6.4 ps, +3.0 ps flat | `top-route-11`, `top-route-10` |
-| Hold at FF, top | 0 ps | `top-route-11`: **-25.9 ps** in the recorded `signoff run` (`rep_ready` into `u_report_buf`, 31 endpoints), **-4.9 ps** in flat timing (history scan links). `top-route-10`: +0.08 ps, +0.1 ps flat | `top-route-11`, `top-route-10` |
+| Setup at SS, sequencer | 0 ps (placement: -45 ps) | +3.7 ps in the recorded `signoff run`; -48.8 ps placed, -127.7 ps routed before the SLVT swaps, -7.7 ps after them and before the 61 listed swaps | `seq-route-6` |
+| Hold at FF, sequencer | 0 ps | +2.5 ps in the recorded `signoff run` (-0.7 ps on a BIST address before the listed swaps) | `seq-route-6` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | +2.2 ps in sign-off after the listed repair (`slack`, run alone); -3.6 ps before it (4 endpoints into `u_cutter/line0_q`), -30.2 ps placed, 1,652 SLVT swaps | `top-route-11` |
+| Hold at FF, top | 0 ps | +0.2 ps in sign-off after the listed repair; -25.9 ps before it (`rep_ready` into `u_report_buf`, 31 endpoints) | `top-route-11` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
-| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 201.4 ps mean at SS routed, 229.6 ps at most, skew 43.3 ps (limit 40), in `make seq-clock-tree` (`seq-route-4`: 204.7, 231.0 and 42.9 ps) | `seq-route-5` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | `top-route-11`: 585.5 ps at most, 537.9 ps mean, **skew 119.6 ps** over 23,114 registers, flat on the routed netlists and parasitics (`make top-clock-tree`); sign-off's port skew misses at FF (report buffer 50.5 ps after the mean, limit 44.4 ps). `top-route-10`: 546.3 ps, 97.8 ps | `top-route-11`, `top-route-10` |
-| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 55.9% routed; top core 477.9 x 237.9 um at 61.6% routed | `lane-route-2`, `seq-route-5`, `top-route-11` |
+| Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 203.6 ps mean at SS routed, **225.8 ps** at most, **skew 40.9 ps** (limit 40), in `make seq-clock-tree` | `seq-route-6` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | before the listed repair: 585.5 ps at most, 537.9 ps mean, **skew 119.6 ps** over 23,114 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), not run again after it; sign-off's port skew passes after the repair (it missed at FF before it, the report buffer 50.5 ps after the mean against 44.4 ps) | `top-route-11` |
+| Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 56.2% routed; top core 477.9 x 237.9 um at 61.6% routed | `lane-route-2`, `seq-route-6`, `top-route-11` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`), 9.72 um between the lane rows | `top-route-11` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.0% after the routed repair (`seq-route-5`, 23,185 of 77,280 logic cells), top 3.9% (`top-route-11`, 1,652 of 42,634 cells; 3.5% on `top-route-10`) | `lane-route-2`, `seq-route-5`, `top-route-11` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.1% after the routed repair (`seq-route-6`, 23,510 of 78,169 logic cells), top 3.9% before the listed repair (`top-route-11`, 1,652 of 42,634 cells), which adds 27 SLVT cells | `lane-route-2`, `seq-route-5`, `top-route-11` |
 | Static IR | 3% per rail | not analysed by sign-off: the power check needs a passing workload run. The flow's own final report on `top-route-11` reads 0.68% (VDD) and 0.70% (VSS) at SS, with the top's own 13.5 mW only and sources over every M9 strap, so it does not settle the budget | `top-route-11` (flow only) |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top, 2.4% apart, with all 23,232 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-5`, `top-route-11` |
-| Beat rate | at least 99% | 83.3% (the plan's single window a cycle bounds it, see `workload-2`); 81.4% mean over 24 seeds (82.1% on `3b260d4`) | top testbench `workload` (seed 1, commit `d6c5e51`, `workload-3`) |
-| Probe rate | at least 99% | 83.7% | top testbench `workload` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top, 2.4% apart, with all 23,232 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-6`, `top-route-11` |
+| Beat rate | at least 99% | **84.1%** on the workload run (the plan's single window a cycle bounds it, see `workload-2`), 82.05% mean over 24 seeds; 99.97% to 100% in `port_rules` case `fetch_rate` and 99.30% to 99.49% in `fetch_rate_zip` (seeds 1 to 4) | top testbench `workload` (seed 1) and `port_rules`, commit `d339448` (`workload-4`) |
+| Probe rate | at least 99% | **84.55%** | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
-| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | `d6c5e51`: 70,185 at synthesis, 62,776 without buffers and ties as the size check counts them (`seq-place-9`). `3b260d4`: 68,698, within the size check in `signoff run` | `seq-place-9`, `seq-route-4` |
+| Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 70,549 at synthesis, 62,989 without buffers and ties as the size check counts them, 11 under the limit | `seq-route-6` |
 | Cells, top | 12,000 planned | about 26,100 of its own at synthesis | sizing (`runs/sizing.rst`) |
-| Testbench time | twelve runs under 15 s (sign-off allows 40 s) | 17.2 s of CPU (median of four passes, one run at a time, on a loaded machine), of which `port_rules` takes 4.0 s | top testbench (`workload-3`) |
+| Testbench time | twelve runs under 15 s (sign-off allows 40 s) | 12.3 s of CPU (median of four passes of sign-off's build of the bench, one run at a time, load average about 20), of which `port_rules` takes 4.1 s | top testbench, commit `d339448` |
 | No control output unknown after reset | four-state run | 0 of 1,344 samples unknown | `make four-state` (CI) |
 
 SRAM timing and power rest on the kit's typical-only fakeram views, so every
@@ -91,17 +93,20 @@ figure that involves them is an estimate.
 | `make lane-views`, `make seq-views` | The partition's LEF and Liberty, one corner a session |
 | `make top-place` | The top with the partitions as macros |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
-| `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt`, which is empty until sign-off of the new layout asks for swaps |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`), applies the swaps listed in `flow/top/eco_last_swaps.txt` (empty until sign-off of the new layout asks for swaps), and takes the reset synchronizers' flops off the scan chains (`flow/scripts/eco_reset_scan.tcl`); `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
+| `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt` (61 on `seq-route-6`, from its first sign-off) |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`), applies the swaps listed in `flow/top/eco_last_swaps.txt` (empty until sign-off of the new layout asks for swaps), takes the reset synchronizers' flops off the scan chains (`flow/scripts/eco_reset_scan.tcl`), and ends with `make top-mend`: the partitions' masters read again from their views where those changed (`flow/scripts/eco_views.tcl`), the listed repair of `flow/top/eco_mend.txt` (`flow/scripts/eco_mend.tcl`, with the grid's V7 enclosure from `flow/scripts/grid_v7_enclosure.tcl`) and one more look for trunk neighbours; `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
 | `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
-The listed last swaps of the layouts of `3b260d4` stay in the tree but
-outside the build: `flow/seq/eco_last_swaps_seq-route-4.txt` (three swaps)
-and `flow/top/eco_last_swaps_top-route-9.txt` (eight swaps). Their
-instances exist only in those layouts, and they run as `make seq-eco` and
-`make top-eco` do at commit `27f44d6`, where they are the lists that the
-make rules name.
+The listed last swaps of earlier layouts stay in the tree but outside the
+build: `flow/seq/eco_last_swaps_seq-route-4.txt` (three swaps) and
+`flow/top/eco_last_swaps_top-route-9.txt` (eight swaps), which run as
+`make seq-eco` and `make top-eco` do at commit `27f44d6`, and
+`flow/seq/eco_last_swaps_seq-route-5.txt` (five swaps), which runs as
+`make seq-eco` does at commit `3b5d4af`. Their instances exist only in
+those layouts. `flow/top/eco_mend.txt` and `flow/seq/eco_last_swaps.txt`
+name instances of `top-route-11` and `seq-route-6`: a new layout of either
+level needs its lists written again from its own sign-off.
 
 `build/` may be a link to a folder elsewhere. The tools the project needs are
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
@@ -116,8 +121,8 @@ a crash or a time-out counts as a failure. `make checks-bad-cases` runs each
 check on a damaged input from `tests/cases/` and fails unless every check
 reports the damage, and `make top-scan-bad-case` shows the top's scan
 stitching stop on a partition chain that no top chain reaches. They have
-run on the routed lane, on the routed sequencers of `seq-route-4` and
-`seq-route-5` and on the
+run on the routed lane, on the routed sequencers of `seq-route-4`,
+`seq-route-5` and `seq-route-6` and on the
 routed tops of `top-route-4`, `top-route-5`, `top-route-7`, `top-route-8`,
 `top-route-9`, `top-route-10` and `top-route-11`.
 
@@ -135,12 +140,12 @@ runs `signoff run` on each and then these checks (the top's stage targets
 are not proven end to end). On the routed lane (`lane-route-2`): flat
 timing +5.6 ps setup and +6.9 ps hold (func), insertion 179.0 to 210.5 ps
 with 31.5 ps of skew, 0.0% SLVT at 53.7%, two chains of 787 flushed. On
-the routed sequencer (`seq-route-5`, after its five listed swaps): flat
-timing +3.7 ps setup at SS and +1.6 ps hold at FF (func, bist and shift),
-insertion 201.4 ps mean and 229.6 ps at most with 43.3 ps of skew (both
-over their limits, as on `seq-route-4`), 30.0% SLVT at 55.9%, seven chains
-of 1,468 to 1,469 flushed. On the routed
-top (`top-route-11`): flat timing **-19.2 ps** setup at SS (a lane scan
+the routed sequencer (`seq-route-6`, after its 61 listed swaps): flat
+timing +3.7 ps setup at SS and +2.5 ps hold at FF (func, bist and shift),
+insertion 203.6 ps mean and 225.8 ps at most with 40.9 ps of skew (both
+over their limits), 30.1% SLVT at 56.2%, seven chains of 1,468 to 1,469
+with all 10,282 scan flops, flushed. On the routed
+top (`top-route-11`, before its listed repair; not run again after it): flat timing **-19.2 ps** setup at SS (a lane scan
 input and four line registers of the cutter) and **-4.9 ps** hold at FF
 (history scan links) in func and bist, shift met (+1.6 ps hold at FF),
 insertion from the corner pin 585.5 ps at most with **119.6 ps** of skew
@@ -167,32 +172,28 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 
 ## Open items
 
-- The top of `d6c5e51` (`top-route-11`) fails its recorded `signoff run`
-  on the layout, and its last repair has not been made. Wire delay on the
-  trunk's long spans to the east does not shrink at FF, so the report
-  buffer's registers, balanced at SS, stand 50.5 ps after the mean clock
-  arrival at FF (port skew, limit 44.4 ps), `rep_ready` misses hold into
-  them by up to 25.9 ps, and skew across levels reads 119.6 ps in flat
-  timing (limit 100 ps). Setup misses by 3.6 ps on four line registers of
-  the cutter (19.2 ps in flat timing, where a lane scan input also
-  misses), 14 pins are over the slew limit behind three line registers and
-  one history select inverter, and one wire-buffer net
-  (`u_cfg/wire_slew_22_net21529`) stayed beside the trunk on M6 after two
-  reroutes (sign-off's routing check finds it). Flat hold at FF misses by
-  4.9 ps on history scan links, which the views do not show. The
-  repair (delay on `rep_ready` ahead of the report buffer and fewer delay
-  buffers ahead of its register tree, a larger driver for
-  `u_cutter/line0_q[169]`, listed SLVT swaps on the cutter's select
-  decode, the net moved off the trunk) and a new sign-off remain.
-- The new grid breaks the DRC deck's V7 enclosure rule (V7.M7.EN.1, 248
-  markers on the 245 sampled windows of `top-route-11`). The markers
-  named lie on the joins of uncovered M6 straps to M9 in the top's own
-  regions, whose V6 and V7 arrays stand 27 nm apart with no M7 enclosure
-  of their own; the grid script needs that join mended, which means the
-  top's floorplan and every later stage again. Giving those vias an M7
-  enclosure on a copy of the final database cleared the rule but raised
-  490 M8 minimum-length markers at the same joins (run record
-  `top-route-11`), so that form was not taken.
+- The top is `top-route-11`, laid out on `d6c5e51` with the views of
+  `seq-route-5`, and not laid out again on `d339448`. Its routed database
+  was repaired by the listed stage `make top-mend` and given the sequencer
+  of `seq-route-6` through DEF (run record `top-route-11`). A rebuild of the
+  top from this checkout starts from the new views and gives a new layout,
+  whose lists (`flow/top/eco_mend.txt`) must be written again from its own
+  sign-off; the lists name instances of this layout only.
+- The repaired top has passed sign-off's layout checks in a run of their
+  own (setup +2.2 ps, hold +0.2 ps at FF, thin); its `drc` ran on the
+  first form of the repair, and the whole recorded `signoff run` of the
+  final form, the own checks (flat timing, clock tree, cells, scan) and
+  the gate-level runs on its netlist have not been made. Flat timing and
+  the clock tree read -19.2 ps setup, -4.9 ps hold and 119.6 ps of skew
+  across levels (limit 100 ps) before the repair.
+- The grid's joins of uncovered M6 straps to M9 in the top's own regions
+  have V7 arrays without an M7 enclosure (V7.M7.EN.1, 248 markers on
+  `top-route-11` before the repair). The repair stage gives each such array
+  an M7 rectangle of its own, and sign-off's `drc` passed on the first
+  form of the repair (no V7.M7.EN.1 and no M8.L.1 marker on the 245
+  windows). The grid script (`flow/scripts/pdn_top.tcl`) still builds the
+  joins without it, so a new floorplan of the top relies on the repair
+  stage for that rule.
 - The top's floorplan check (`FTC_LEVEL=top`, on the placed top of
   `top-route-11`) fails two of its items: utilization 60.3% against the
   54% that the check also asks of the top, and its chain trace, which
@@ -202,22 +203,18 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   `make top-floorplan-bad-case` fails on a VDD strap on M7 as it should.
 - The mend made the sequencer larger: 62,776 cells without buffers and ties
   against the size check's 63,000, so 224 cells of room are left.
-- The workload's mean beat rate over 24 seeds fell from 82.1% to 81.4%
-  with the mend, and seed 1 from 84.1% to 83.3% (`workload-3`).
-- Before `port_rules` was folded, `model_cases` on seed 3 asked for one
-  fetch where the model counts two: one object's second probe, held back
-  by the limit of two fetch entries, was found ready on the lines of the
-  first reply. Its report was right, and the bench's runs use seed 1.
-- The twelve bench runs take 17.2 s of CPU against the project's 15 s
-  target (sign-off allows 40 s).
+- `fetch_rate_zip` passes by 0.3% to 0.5% (99.30% to 99.49% on seeds 1
+  to 4). Its remaining input stops are checks of single objects for retry
+  entries that left while the fetch credits were used up (`workload-4`).
 - The top's new grid (M8 straps over the partitions' M6 straps, stacks on
   every 32nd M7 track) is routed on `top-route-11`, with no overflow at
   global route and one router short on M6 at the sequencer's edge, which
-  the repair round's route removed; its DRC failure is listed above. Sign-off's `ir` check waits for a
+  the repair round's route removed; its V7 enclosure is listed above. Sign-off's `ir` check waits for a
   passing workload run, and the flow's own figure (0.68% and 0.70% at SS)
   loads only the top's own cells from every M9 strap, so the 3% budget is
   not shown. `make checks-bad-cases` needs the top's floorplan database.
-- The sequencer does not sustain one beat a cycle (design review S8): 83.3%.
+- The sequencer does not sustain one beat a cycle on the workload run
+  (design review S8): 84.1%.
   Windows become ready in bursts, so the issue queue is empty in 994 cycles
   of the run and fetch entries take 216 more (`workload-2`, on `3b260d4`). A queue model
   needs about 96 banked ready windows for 99%, and twelve history lines
@@ -228,14 +225,14 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
 - The workload deadlocked on 5 of 60 seeds (design review S9). A check that
   is refused admission for seven cycles now gives up, and those seeds end.
   The bench's twelve runs use seed 1, so no bench run covers it.
-- The sequencer (`seq-route-5`, as `seq-route-4` before it) meets timing
+- The sequencer (`seq-route-6`, as `seq-route-5` before it) meets timing
   and the electrical limits in `signoff run`, but only after bulk SLVT
-  swaps on 30.0% of its cells against the 32% limit, so a later RTL change
-  has little room. On `seq-route-5` its clock tree is 9.6 ps over the
-  220 ps insertion budget and 3.3 ps over the 40 ps skew budget
-  (`seq-route-4`: 11 ps and 2.9 ps). A buffer round for hold on the routed stage re-routed the
-  whole level and ran out of memory, so hold and slew are mended only by
-  listed Vt swaps.
+  swaps on 30.1% of its cells against the 32% limit and 61 listed swaps,
+  and its synthesis is 11 cells under the size check's limit, so a later
+  RTL change has almost no room. Its clock tree is 5.8 ps over the 220 ps
+  insertion budget and 0.9 ps over the 40 ps skew budget. A buffer round
+  for hold on the routed stage re-routed the whole level and ran out of
+  memory, so hold and slew are mended only by listed Vt swaps.
 - Gate-level runs of the lane pass 22 of 24; only `workload` fails, on its
   rate.
 - The top of `3b260d4` (`top-route-10`) met setup, hold, the electrical limits, the
@@ -255,7 +252,8 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   and its incremental detailed route can leave a wire at the minimum
   spacing beside the trunk's wide wire (design review F10), which the
   reroute stage mends where its second route does not end there again (one
-  net on `top-route-11`).
+  net on `top-route-11` came back four times, and the listed repair moved
+  its buffer west of the sequencer).
 - The sequencer reaches 33 of its 138 output pins over more than 1 kohm
   of wire inside it (design review F8): its output buffers stand far from
   the pins, and `wr_slot[1]` runs 79 um on M2 along its south edge. A
