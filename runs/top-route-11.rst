@@ -321,6 +321,7 @@ all ten of them:
    PASS  lvs          7 of 7 items passed
    figures: wire_length_um=6.1786e+05 setup_slack_ns=0.002156 hold_slack_ns=0.000218
 
-Not run on the final form: ``drc`` (it passed on the first form, whose grid
-patch is the same), the whole recorded ``signoff run``, the gate-level runs
-and the project's own checks. The hold margin at FF is 0.2 ps.
+``drc``, run alone on the final form, passes as well (245 windows, 22 min).
+Not run on the final form: the whole recorded ``signoff run``, the
+gate-level runs and the project's own checks. The hold margin at FF is
+0.2 ps.

@@ -33,10 +33,10 @@ that layout, run for its layout checks alone (`signoff run --only` with
 `macros`, `equiv` and `placement`), passes all ten:
 setup +2.2 ps at SS, hold +0.2 ps at FF, port skew within its limit at both
 corners, no pin over the slew limit, no open net and no routing marker.
-Its `drc` passed on the first form of the repair (no marker of the V7
-enclosure rule that failed before), and a whole recorded `signoff run` of
-the final form has not been made, so `runs/signoff.csv` still holds the
-top's figures from before the repair.
+Its `drc`, run alone on the final form, passes too (245 windows, no
+marker of the V7 enclosure rule that failed before). A whole recorded
+`signoff run` of the final form has not been made, so `runs/signoff.csv`
+still holds the top's figures from before the repair.
 The bench-dependent checks fail at every level on the workload rate. What
 is open is listed below and in `signoff/pending`.
 
@@ -180,9 +180,8 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   whose lists (`flow/top/eco_mend.txt`) must be written again from its own
   sign-off; the lists name instances of this layout only.
 - The repaired top has passed sign-off's layout checks in a run of their
-  own (setup +2.2 ps, hold +0.2 ps at FF, thin); its `drc` ran on the
-  first form of the repair, and the whole recorded `signoff run` of the
-  final form, the own checks (flat timing, clock tree, cells, scan) and
+  own (setup +2.2 ps, hold +0.2 ps at FF, thin) and `drc` in a run of its
+  own; the whole recorded `signoff run` of the final form, the own checks (flat timing, clock tree, cells, scan) and
   the gate-level runs on its netlist have not been made. Flat timing and
   the clock tree read -19.2 ps setup, -4.9 ps hold and 119.6 ps of skew
   across levels (limit 100 ps) before the repair.
