@@ -123,9 +123,11 @@ When ``seg_ready`` is low
 the drain bit is set and the block is idle, and for short stretches when
 every history slot is still needed by a queued or issued probe or the
 sequencer's checks fall behind the beats. It is also 0 for one cycle when
-the sequencer must check one object again (its report found no credit, its
-fetch found no fetch credit, or a child found no room in the issue queue) and no gap between beats has come for 32 cycles. It never depends on
-the offered beat. A probe that waits for its lines holds no
+the sequencer must check one object again (its report found no credit or
+met another object's report request in the same cycle, a check gave up its
+admission, its fetch found no fetch credit or no room for its reply beats,
+or a child found no room in the issue queue) and no gap between beats has
+come for 32 cycles. It never depends on the offered beat. A probe that waits for its lines holds no
 history slot, and an object that waits for a fetch or a report credit does
 not hold the input.
 

@@ -660,7 +660,7 @@ follows:
      - a check gave up its admission
      - always
    * - fetch
-     - a retry entry left without a fetch credit
+     - a retry entry left without a fetch credit or with ``fetch_room`` 0
      - no fetch entry is in the issue queue
 
 The marks are kept for groups of four IDs, and every object of a marked

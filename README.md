@@ -69,7 +69,7 @@ on the south edge.
 | Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | before the listed repair: 585.5 ps at most, 537.9 ps mean, **skew 119.6 ps** over 23,114 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), not run again after it; sign-off's port skew passes after the repair (it missed at FF before it, the report buffer 50.5 ps after the mean against 44.4 ps) | `top-route-11` |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 56.2% routed; top core 477.9 x 237.9 um at 61.6% routed | `lane-route-2`, `seq-route-6`, `top-route-11` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`), 9.72 um between the lane rows | `top-route-11` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.1% after the routed repair (`seq-route-6`, 23,510 of 78,169 logic cells), top 3.9% before the listed repair (`top-route-11`, 1,652 of 42,634 cells), which adds 27 SLVT cells | `lane-route-2`, `seq-route-5`, `top-route-11` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.1% after the routed repair (`seq-route-6`, 23,510 of 78,169 logic cells), top 3.9% before the listed repair (`top-route-11`, 1,652 of 42,634 cells), which adds 27 SLVT cells | `lane-route-2`, `seq-route-6`, `top-route-11` |
 | Static IR | 3% per rail | not analysed by sign-off: the power check needs a passing workload run. The flow's own final report on `top-route-11` reads 0.68% (VDD) and 0.70% (VSS) at SS, with the top's own 13.5 mW only and sources over every M9 strap, so it does not settle the budget | `top-route-11` (flow only) |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
 | Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top, 2.4% apart, with all 23,232 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-6`, `top-route-11` |
@@ -200,8 +200,6 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   16 are stitched (`make top-scan-chains` traces all 16). The `pads`
   item passes (no supply shape on M3, M4 or M7 longer than 0.288 um), and
   `make top-floorplan-bad-case` fails on a VDD strap on M7 as it should.
-- The mend made the sequencer larger: 62,776 cells without buffers and ties
-  against the size check's 63,000, so 224 cells of room are left.
 - `fetch_rate_zip` passes by 0.3% to 0.5% (99.30% to 99.49% on seeds 1
   to 4). Its remaining input stops are checks of single objects for retry
   entries that left while the fetch credits were used up (`workload-4`).
