@@ -344,16 +344,22 @@ foreach entry $chains {
   set link [dict get $entry link]
   set ordered [top_scan_order [dict get $groups $chain] $stripe]
 
-  # Start near the entry point and end on the flop nearest scan_out that may end a chain
+  # End on the flop nearest scan_out that may end a chain, and start on the
+  # flop nearest the entry point among the others. The tail is chosen first,
+  # since a group may hold a single flop that may end it, and that flop may
+  # also be the one nearest the entry point.
   set out_point [top_scan_point $scan_out]
   if { [llength $ordered] > 0 } {
-    set head [top_scan_nearest $ordered [dict get $entry start] 0]
-    set ordered [concat [list $head] [lsearch -all -inline -exact -not $ordered $head]]
-    set tail [top_scan_nearest [lrange $ordered 1 end] $out_point 1]
+    set tail [top_scan_nearest $ordered $out_point 1]
     if { $tail == "NULL" } {
       error "top scan: no flop of chain $chain may end it"
     }
-    set ordered [concat [lsearch -all -inline -exact -not $ordered $tail] [list $tail]]
+    set rest [lsearch -all -inline -exact -not $ordered $tail]
+    if { [llength $rest] > 0 } {
+      set head [top_scan_nearest $rest [dict get $entry start] 0]
+      set rest [concat [list $head] [lsearch -all -inline -exact -not $rest $head]]
+    }
+    set ordered [concat $rest [list $tail]]
   }
 
   # Buffer a free scan_in into the chain
