@@ -6,7 +6,6 @@ set source [expr { [info exists ::env(FTC_ECO_SOURCE)] ? $::env(FTC_ECO_SOURCE) 
 set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "5_4_eco" }]
 set hold_only [expr { [info exists ::env(FTC_ECO_HOLD_ONLY)] && $::env(FTC_ECO_HOLD_ONLY) }]
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_route.tcl]
 load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -190,7 +189,7 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -allow_congestion
 set_thread_count $::env(NUM_CORES)
-eco_detailed_route $::env(REPORTS_DIR)/${stage}_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies and write the stage

@@ -23,7 +23,6 @@ set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "
 set edit_list $::env(FTC_ECO_MEND)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_route.tcl]
 load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -280,7 +279,7 @@ if { $guided } {
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
-eco_detailed_route $::env(REPORTS_DIR)/${stage}_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies and write the stage

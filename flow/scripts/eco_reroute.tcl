@@ -10,7 +10,6 @@ set results $::env(RESULTS_DIR)
 set source [expr { [info exists ::env(FTC_ECO_SOURCE)] ? $::env(FTC_ECO_SOURCE) : "5_5_hold" }]
 set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "5_6_reroute" }]
 read_db $results/$source.odb
-source [file join [file dirname [info script]] eco_route.tcl]
 set block [ord::get_db_block]
 
 # Make the rule once, since a later stage can run on a database that has it
@@ -58,7 +57,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
   puts "Reroute: round $round, [llength $names] nets routed again with the trunk's spacing"
   set_thread_count $::env(NUM_CORES)
-  eco_detailed_route $::env(REPORTS_DIR)/${stage}_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log

@@ -12,7 +12,6 @@ set stage [expr { [info exists ::env(FTC_ECO_STAGE)] ? $::env(FTC_ECO_STAGE) : "
 set tie_cell [expr { [info exists ::env(FTC_ECO_TIE_CELL)] ? $::env(FTC_ECO_TIE_CELL) : "TIELOx1_ASAP7_75t_L" }]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_route.tcl]
 load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -259,7 +258,7 @@ if { [info exists ::env(FTC_ECO_DRY_RUN)] && $::env(FTC_ECO_DRY_RUN) } {
 global_route -end_incremental -allow_congestion
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
-eco_detailed_route $::env(REPORTS_DIR)/${stage}_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies and write the stage

@@ -33,7 +33,6 @@ set clock_slew_ss [expr { [info exists ::env(FTC_CLOCK_SLEW_SS)] ? $::env(FTC_CL
 set clock_local_buffer [expr { [info exists ::env(FTC_CLOCK_LOCAL_BUFFER)] ? $::env(FTC_CLOCK_LOCAL_BUFFER) : "BUFx4_ASAP7_75t_L" }]
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_route.tcl]
 load_design $source.odb 5_route.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -699,7 +698,7 @@ global_route -end_incremental -allow_congestion
 # stops on an existing clock guide above M5 unless the full range is back
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
-eco_detailed_route $::env(REPORTS_DIR)/${stage}_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log
 
 # Fill, connect the supplies, time the new wires and write the stage
