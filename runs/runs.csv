@@ -102,3 +102,7 @@ seq,grt,-124.9,,9.7,0,,,seq-route-6 (flow timing after the global route's repair
 seq,route,-127.7,,1.8,,0,,seq-route-6 (extracted, before the repair; 12 threads)
 seq,eco,-7.7,-17.0,,,,,seq-route-6 (23450 SLVT swaps, 30.0%; flow timing)
 seq,eco,3.7,,2.5,,0,10570,seq-route-6 (61 listed Vt swaps; recorded sign-off, OPEN; setup at SS and hold at FF)
+top,place,-23.2,-40,-6.8,,,68550,top-route-12 (commit d339448 with seq-route-6 views; make top-report; 12 threads)
+top,cts,-86.7,,4.0,,,,top-route-12 (flow timing; 7396 hold buffers)
+top,grt,-66.9,,7.6,0,,,top-route-12 (flow timing after the global route repair; 703115 um)
+top,route,-65.7,,-18.5,,0,,top-route-12 (flow timing on the extracted detailed route; stopped in the slew round on DRT-1231)

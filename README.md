@@ -178,7 +178,10 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   of `seq-route-6` through DEF (run record `top-route-11`). A rebuild of the
   top from this checkout starts from the new views and gives a new layout,
   whose lists (`flow/top/eco_mend.txt`) must be written again from its own
-  sign-off; the lists name instances of this layout only.
+  sign-off; the lists name instances of this layout only. Such a rebuild
+  was begun (run record `top-route-12`): placed at -23.2 ps, routed with no
+  marker, and stopped in the routed repair, whose detailed route met
+  DRT-1231 on a pin that it had not touched.
 - The repaired top has passed sign-off's layout checks in a run of their
   own (setup +2.2 ps, hold +0.2 ps at FF, thin) and `drc` in a run of its
   own; the whole recorded `signoff run` of the final form, the own checks (flat timing, clock tree, cells, scan) and
