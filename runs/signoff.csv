@@ -21,15 +21,15 @@ ftc_seq,setup_slack_ns,0.003719
 ftc_seq,synth_cells,70549
 ftc_seq,timed_endpoints,64513
 ftc_seq,wire_length_um,519477
-ftc_top,cell_area_um2,6580.74
+ftc_top,cell_area_um2,6581.85
 ftc_top,core_area_um2,113678
 ftc_top,die_area_um2,115229
 ftc_top,excepted_endpoints,960
 ftc_top,exceptions,14
-ftc_top,hold_slack_ns,-0.025907
+ftc_top,hold_slack_ns,0.000218
 ftc_top,max_delays_ns,2.6667
 ftc_top,period_ns,0.8889
-ftc_top,setup_slack_ns,-0.003636
+ftc_top,setup_slack_ns,0.002156
 ftc_top,synth_cells,26549
 ftc_top,timed_endpoints,48340
-ftc_top,wire_length_um,618008
+ftc_top,wire_length_um,617862

@@ -322,6 +322,68 @@ all ten of them:
    figures: wire_length_um=6.1786e+05 setup_slack_ns=0.002156 hold_slack_ns=0.000218
 
 ``drc``, run alone on the final form, passes as well (245 windows, 22 min).
-Not run on the final form: the whole recorded ``signoff run``, the
-gate-level runs and the project's own checks. The hold margin at FF is
-0.2 ps.
+
+Recorded sign-off of the final form
+-----------------------------------
+
+The whole recorded ``signoff run`` of the final form (``signoff run
+signoff/ftc_top.toml -D root=build -j 10 --record``, 31 minutes, after the
+lane's recorded run was made again on the RTL of ``d339448``, whose only
+change against the lane's earlier run lies in the sequencer's files) ends
+OPEN. Every check of the layout passes; what is open is on the pending
+list, all of it from the workload rate:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, grid, equiv, crossings, macros, rtl,
+         parasitics, electrical, slack, corners, clocks, exceptions, constrained, sdc,
+         routing, lvs, drc (245 of 1,225 windows)
+   OPEN  bench        15 of 16: workload, beat rate 84.09% below 99%
+   OPEN  coverage, mutants, power, ir   the workload test fails
+   OPEN  gatesim      22 of 24: only workload, on the synthesized and the final netlist
+   OPEN  levels       the lane's and the sequencer's recorded runs end OPEN
+   OPEN  goals        no beat or probe rate figure, since the workload test fails
+   figures: setup_slack_ns=0.002156 hold_slack_ns=0.000218 cell_area_um2=6581.8
+            wire_length_um=6.1786e+05 timed_endpoints=48340 exceptions=14 excepted_endpoints=960
+   SIGNOFF OPEN ftc_top (not signed off): 21 passed; open: bench, coverage, mutants, gatesim,
+         power, ir, levels, goals
+
+Its figures are in ``runs/signoff.csv``. The hold margin at FF is 0.2 ps.
+
+The project's own checks on the final form (``make -k top-flat-timing
+top-clock-tree top-cells top-scan-chains top-scan-shift NUM_CORES=2``,
+beside the lane's sign-off run):
+
+.. code-block:: text
+
+   FAIL  setup/func/slow: WNS -26.8 ps, TNS -280.6 ps
+   PASS  hold/func/slow: WNS 5.4 ps
+   PASS  setup/func/fast: WNS 183.6 ps
+   FAIL  hold/func/fast: WNS -0.9 ps, TNS -0.9 ps
+   PASS  setup/shift/slow: WNS 773.4 ps    PASS  hold/shift/fast: WNS 2.5 ps
+   (bist reads as func)
+   PASS  insertion: 580.6 ps at most, mean 538.2 ps, from clk, limit 595.0 ps
+   FAIL  skew: 114.7 ps over 23118 registers, above 100.0 ps
+   PASS  slvt: 1679 of 42652 cells, 3.9%
+   PASS  utilization: 61.6% of a 477.9 x 237.9 um core
+   PASS  channels: 6 channels of at most 12.0 um
+   PASS  chains: 16 chains; reset synchronizers off the chains; coverage 23236 of 23236 scan
+         flops; balance 1434 to 1469, 2.4% apart; no chain ends on a first stage
+   scan_shift: ftc_top PASS, 16 chains flushed
+
+The flat setup misses are ``rep_ready`` into the report buffer's
+``out_data`` registers (-26.8 ps at most; TNS -280.6 ps) and, as before
+the repair, ``u_lane0/win_data_q[174]/SI`` (-20.1 ps). In the flat session
+the input delay of ``rep_ready`` counts from the clock pin of a register
+near the mean arrival of every register that the session sees, the
+partitions' included (576.6 ps there, late, at SS); the repair took clock
+delay out ahead of the report buffer, whose registers are now captured at
+468.2 ps. Sign-off, which times the partitions by their views, sees only
+the top's own registers for that mean and passes the same path. The flat
+hold miss is ``u_seg_in/beat_obj[4]`` into the sequencer's
+``u_track.beat_high_hot[1]`` (-0.9 ps at FF, with the 8 ps hold
+uncertainty); sign-off, with the sequencer's view, finds no hold path under
++0.2 ps. The skew across levels fell from 119.6 to 114.7 ps and still
+exceeds 100 ps: the top's registers arrive from 465.9 ps (the report
+buffer, after the repair) and the sequencer's up to 580.6 ps. None of
+these was mended.

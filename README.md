@@ -19,7 +19,8 @@ of closed objects leave as fetch entries instead of waiting for checks of
 their own objects, which stopped the input (88% on `d6c5e51`, 99.3% to
 100% now, `port_rules` cases `fetch_rate` and `fetch_rate_zip`, run record
 `workload-4`). The lane's RTL did not change, and its recorded `signoff
-run` ends OPEN with 21 checks passed, with the figures of `lane-route-2`.
+run`, made again on this RTL, ends OPEN with 21 checks passed, with the
+figures of `lane-route-2`.
 The sequencer is laid out again from this RTL (`seq-route-6`: placed at
 -48.8 ps, routed, 30.0% SLVT swaps and 61 listed Vt swaps), and its
 recorded `signoff run` ends OPEN with 21 checks passed, `slack` (+3.7 ps
@@ -27,18 +28,17 @@ setup, +2.5 ps hold), `size` (11 cells under the limit), `lvs`, `drc`,
 `equiv` and `routing` among them. The top is not laid out again: it is the
 layout of `top-route-11` (made on `d6c5e51` with the views of
 `seq-route-5`), taken through a listed repair of its routed database and
-given the sequencer of `seq-route-6` (views, abstract and GDS). Sign-off of
-that layout, run for its layout checks alone (`signoff run --only` with
-`grid`, `parasitics`, `slack`, `electrical`, `clocks`, `routing`, `lvs`,
-`macros`, `equiv` and `placement`), passes all ten:
-setup +2.2 ps at SS, hold +0.2 ps at FF, port skew within its limit at both
-corners, no pin over the slew limit, no open net and no routing marker.
-Its `drc`, run alone on the final form, passes too (245 windows, no
-marker of the V7 enclosure rule that failed before). A whole recorded
-`signoff run` of the final form has not been made, so `runs/signoff.csv`
-still holds the top's figures from before the repair.
-The bench-dependent checks fail at every level on the workload rate. What
-is open is listed below and in `signoff/pending`.
+given the sequencer of `seq-route-6` (views, abstract and GDS). The top's
+own RTL is the same at both commits. Its whole recorded `signoff run`
+ends OPEN with 21 checks passed, every check of the layout among them:
+`slack` (setup +2.2 ps at SS, hold +0.2 ps at FF, thin), `clocks`,
+`electrical`, `routing`, `lvs`, `drc`, `equiv` and `macros`. What is open
+is the workload rate and what follows from it, at every level (`bench`,
+`coverage`, `mutants`, `gatesim`, `power`, `ir`, `goals`), and `levels`,
+since the partitions' recorded runs end OPEN for the same reason; it is
+listed below and in `signoff/pending`. The project's own flat timing of the
+same layout fails by -26.8 ps setup and -0.9 ps hold, and its skew across
+levels is 114.7 ps against 100 ps (see Own checks).
 
 ![Routed top, run top-route-11](runs/top-route-11.png)
 
@@ -60,19 +60,19 @@ on the south edge.
 | Hold at FF, lane | 0 ps | +6.9 ps routed, in `signoff run` | `lane-route-2` |
 | Setup at SS, sequencer | 0 ps (placement: -45 ps) | +3.7 ps in the recorded `signoff run`; -48.8 ps placed, -127.7 ps routed before the SLVT swaps, -7.7 ps after them and before the 61 listed swaps | `seq-route-6` |
 | Hold at FF, sequencer | 0 ps | +2.5 ps in the recorded `signoff run` (-0.7 ps on a BIST address before the listed swaps) | `seq-route-6` |
-| Setup at SS, top | 0 ps (placement: -45 ps) | +2.2 ps in sign-off after the listed repair (`slack`, run alone); -3.6 ps before it (4 endpoints into `u_cutter/line0_q`), -30.2 ps placed, 1,652 SLVT swaps | `top-route-11` |
-| Hold at FF, top | 0 ps | +0.2 ps in sign-off after the listed repair; -25.9 ps before it (`rep_ready` into `u_report_buf`, 31 endpoints) | `top-route-11` |
+| Setup at SS, top | 0 ps (placement: -45 ps) | +2.2 ps in the recorded `signoff run` after the listed repair; -3.6 ps before it (4 endpoints into `u_cutter/line0_q`), -30.2 ps placed, 1,652 SLVT swaps; flat (own check) **-26.8 ps**, `rep_ready` into the report buffer, see Own checks | `top-route-11` |
+| Hold at FF, top | 0 ps | +0.2 ps in the recorded `signoff run` after the listed repair; -25.9 ps before it (`rep_ready` into `u_report_buf`, 31 endpoints); flat (own check) **-0.9 ps**, `u_seg_in` into the sequencer | `top-route-11` |
 | Port budgets (segment and fetch 320 ps, report 445 ps, APB 2.0 ns) | as stated | written in the SDC; `sdc` passes at every level in CI | CI |
 | Probe issue to merged hit | at most 10 cycles | 9 edges, held by an RTL assertion in the sequencer | top testbench |
 | Clock insertion and skew, lane | about 200 ps from its pin | 200.7 ps mean at SS (179.0 to 210.5), skew 31.5 ps, also in `make lane-clock-tree` | `lane-route-2` |
 | Clock insertion, sequencer | about 200 ps from its pin (budget 220 ps) | 203.6 ps mean at SS routed, **225.8 ps** at most, **skew 40.9 ps** (limit 40), in `make seq-clock-tree` | `seq-route-6` |
-| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | before the listed repair: 585.5 ps at most, 537.9 ps mean, **skew 119.6 ps** over 23,114 registers, flat on the routed netlists and parasitics (`make top-clock-tree`), not run again after it; sign-off's port skew passes after the repair (it missed at FF before it, the report buffer 50.5 ps after the mean against 44.4 ps) | `top-route-11` |
+| Insertion delay from the corner pin, skew across levels | 595 ps, 100 ps | after the listed repair: 580.6 ps at most, 538.2 ps mean, **skew 114.7 ps** over 23,118 registers, flat on the routed netlists and parasitics (`make top-clock-tree`; 119.6 ps before the repair); sign-off's port skew passes after the repair (it missed at FF before it, the report buffer 50.5 ps after the mean against 44.4 ps) | `top-route-11` |
 | Outline | top 2:1, partitions 1.5:1 at 54% | lane 121.8 x 82.1 um at 53.7% routed; sequencer core 122.7 x 184.1 um at 56.2% routed; top core 477.9 x 237.9 um at 61.6% routed | `lane-route-2`, `seq-route-6`, `top-route-11` |
 | Channels | at most 12 um | 6 channels of at most 12.0 um on the routed top (`make top-cells`), 9.72 um between the lane rows | `top-route-11` |
-| SLVT share | at most 32% | lane 0.0%, sequencer 30.1% after the routed repair (`seq-route-6`, 23,510 of 78,169 logic cells), top 3.9% before the listed repair (`top-route-11`, 1,652 of 42,634 cells), which adds 27 SLVT cells | `lane-route-2`, `seq-route-6`, `top-route-11` |
+| SLVT share | at most 32% | lane 0.0%, sequencer 30.1% after the routed repair (`seq-route-6`, 23,510 of 78,169 logic cells), top 3.9% after the listed repair (`top-route-11`, 1,679 of 42,652 cells, `make top-cells`) | `lane-route-2`, `seq-route-6`, `top-route-11` |
 | Static IR | 3% per rail | not analysed by sign-off: the power check needs a passing workload run. The flow's own final report on `top-route-11` reads 0.68% (VDD) and 0.70% (VSS) at SS, with the top's own 13.5 mW only and sources over every M9 strap, so it does not settle the budget | `top-route-11` (flow only) |
 | BIST | March test on all 23 memories, pass and fail over APB | passes on all 23 in simulation; a stuck bit in lane 2, RAM 1 reads as `BIST_FAIL` bit 9 | top testbench `bist`, `bist_stuck` |
-| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top, 2.4% apart, with all 23,232 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-6`, `top-route-11` |
+| Scan | 16 top chains within 15% | lane: two chains of 787, flushed in `make lane-scan-shift`; sequencer: seven chains of 1,468 to 1,469, flushed in `make seq-scan-shift`; top: 16 chains of 1,434 to 1,469 traced on the routed top after its listed repair, 2.4% apart, with all 23,236 other scan flops on chains, the reset synchronizers' 12 flops off them with `SE` and `SI` tied low, and no chain ending on a gated flop, all 16 flushed in `make top-scan-shift` (`top-route-11`; lane 3's chains were off the top chains on `top-route-6`, design review F6) | `lane-route-1`, `seq-route-6`, `top-route-11` |
 | Beat rate | at least 99% | **84.1%** on the workload run (the plan's single window a cycle bounds it, see `workload-2`), 82.05% mean over 24 seeds; 99.97% to 100% in `port_rules` case `fetch_rate` and 99.30% to 99.49% in `fetch_rate_zip` (seeds 1 to 4) | top testbench `workload` (seed 1) and `port_rules`, commit `d339448` (`workload-4`) |
 | Probe rate | at least 99% | **84.55%** | top testbench `workload` |
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
@@ -145,14 +145,16 @@ timing +3.7 ps setup at SS and +2.5 ps hold at FF (func, bist and shift),
 insertion 203.6 ps mean and 225.8 ps at most with 40.9 ps of skew (both
 over their limits), 30.1% SLVT at 56.2%, seven chains of 1,468 to 1,469
 with all 10,282 scan flops, flushed. On the routed
-top (`top-route-11`, before its listed repair; not run again after it): flat timing **-19.2 ps** setup at SS (a lane scan
-input and four line registers of the cutter) and **-4.9 ps** hold at FF
-(history scan links) in func and bist, shift met (+1.6 ps hold at FF),
-insertion from the corner pin 585.5 ps at most with **119.6 ps** of skew
-across levels (limit 100 ps), 3.9% SLVT, 61.6% utilization, six channels of
-at most 12.0 um, 16 chains of 1,434 to 1,469 traced with all 23,232 scan
-flops but the reset synchronizers' twelve, which stay off them, and all
-16 flushed by the scan shift run. On `top-route-10`: +3.0 and +0.1 ps,
+top (`top-route-11`, after its listed repair): flat timing **-26.8 ps**
+setup at SS (`rep_ready` into the report buffer, and a lane scan input at
+-20.1 ps) and **-0.9 ps** hold at FF (`u_seg_in` into the sequencer) in
+func and bist, shift met (+2.5 ps hold at FF), insertion from the corner
+pin 580.6 ps at most with **114.7 ps** of skew across levels (limit 100
+ps), 3.9% SLVT, 61.6% utilization, six channels of at most 12.0 um, 16
+chains of 1,434 to 1,469 traced with all 23,236 scan flops but the reset
+synchronizers' twelve, which stay off them, and all 16 flushed by the
+scan shift run. Before the repair the same checks read -19.2 ps setup,
+-4.9 ps hold (history scan links) and 119.6 ps of skew. On `top-route-10`: +3.0 and +0.1 ps,
 546.3 ps and 97.8 ps. On `top-route-8` flat timing had read -49.0 ps into the
 history's clock-gate enables (design review F8). The flat checks read each mode's constraints as
 sign-off does, without the flow's own repair limits. The flat timing and the scan shift read every threshold flavour and
@@ -182,12 +184,17 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   was begun (run record `top-route-12`): placed at -23.2 ps, routed with no
   marker, and stopped in the routed repair, whose detailed route met
   DRT-1231 on a pin that it had not touched.
-- The repaired top has passed sign-off's layout checks in a run of their
-  own (setup +2.2 ps, hold +0.2 ps at FF, thin) and `drc` in a run of its
-  own; the whole recorded `signoff run` of the final form, the own checks (flat timing, clock tree, cells, scan) and
-  the gate-level runs on its netlist have not been made. Flat timing and
-  the clock tree read -19.2 ps setup, -4.9 ps hold and 119.6 ps of skew
-  across levels (limit 100 ps) before the repair.
+- The repaired top's whole recorded `signoff run` ends OPEN (21 passed;
+  open only on the workload rate and the partitions' OPEN runs), with hold
+  at FF +0.2 ps, which is thin. Its gate-level runs pass 22 of 24 (only
+  workload fails, on its rate). The project's own checks on it fail three
+  items: flat setup at SS -26.8 ps (`rep_ready` into the report buffer,
+  whose flat input delay counts from a register near the mean of every
+  register in the session, the partitions' included, where sign-off's
+  counts from the top's own; and `u_lane0/win_data_q[174]/SI`, -20.1 ps, a
+  scan link timed in func), flat hold at FF -0.9 ps (`u_seg_in/beat_obj[4]`
+  into the sequencer) and skew across levels 114.7 ps against 100 ps. None
+  of them is mended (run record `top-route-11`).
 - The grid's joins of uncovered M6 straps to M9 in the top's own regions
   have V7 arrays without an M7 enclosure (V7.M7.EN.1, 248 markers on
   `top-route-11` before the repair). The repair stage gives each such array
