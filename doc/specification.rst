@@ -721,8 +721,9 @@ Channels and layers
      - 12 um
      - Merged hit toward the sequencer's east edge
 
-Every gap between partitions is at most 12 um. The partitions route M2 to
-M6. The top routes signals up to M7 and crosses a partition only on M7
+Every gap between partitions is at most 12 um; on the top that is handed
+off (``top-route-11``) the own cell check measures six channels of at most
+12.0 um. The partitions route M2 to M6. The top routes signals up to M7 and crosses a partition only on M7
 (north-south). East-west top wires stay in the strip, a channel or a top
 region.
 
@@ -831,6 +832,10 @@ the repair buffers.
    * - Outline with 1.08 um margins (um)
      - 121.8 x 82.1
      - 124.8 x 186.3
+
+The layouts that are handed off keep these outlines: the lane of
+``lane-route-2`` at 53.7% utilization routed, the sequencer of
+``seq-route-6`` at 56.2% and the top of ``top-route-11`` at 61.6%.
 
 The sequencer stands upright in the top's west column. Its north row of six
 register files (6 x 8.36 um and three columns) takes 33.6 um of its height,
