@@ -638,11 +638,53 @@ if { [info exists ::env(FTC_ECO_PORT_WIRES)] } {
   puts "ECO: $port_buffers partition outputs buffered at their pins"
 }
 
+# Cells named in the file FTC_ECO_MOVES, one a line, are taken off their
+# place and legalized anew with the new cells, so that their nets are routed
+# again. The stage's make target lists a cell there when the detailed route
+# stopped on one of its pins with DRT-1231, and runs the stage again. On
+# top-route-12 the route stopped so on the SE pin of
+# u_merge/mhit_class[7]: the pin's M2 bar began 5 nm west of a gcell edge
+# and its access points lay east of it, so a worker whose box ended on that
+# edge held a sliver of the pin and none of its access points.
+set moved_cells {}
+set move_holds {}
+if { [info exists ::env(FTC_ECO_MOVES)] && [file exists $::env(FTC_ECO_MOVES)] } {
+  set moves_file [open $::env(FTC_ECO_MOVES)]
+  while { [gets $moves_file line] >= 0 } {
+    set name [string trim $line]
+    if { $name eq "" } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "ECO: listed cell $name is not in the design"
+    }
+    if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] != "PLACED" } {
+      error "ECO: listed cell $name is not a placed standard cell"
+    }
+    # A cell of the same master holds the old place while the cell is
+    # legalized, so that it lands elsewhere, and is taken out after
+    lassign [$inst getLocation] x y
+    set hold [odb::dbInst_create $block [$inst getMaster] eco_move_hold_[llength $moved_cells]]
+    $hold setOrient [$inst getOrient]
+    $hold setLocation $x $y
+    $hold setPlacementStatus LOCKED
+    lappend move_holds $hold
+    $inst setLocation [expr { $x + [[$inst getMaster] getWidth] }] $y
+    lappend moved_cells $name
+    puts "ECO: $name taken off ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) to be legalized anew"
+  }
+  close $moves_file
+}
+
 # Legalize only the new and resized cells, with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name] || [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  if { [lsearch -exact $moved_cells $name] >= 0 } {
     continue
   }
   if { [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
@@ -653,6 +695,13 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach hold $move_holds {
+  odb::dbInst_destroy $hold
+}
+foreach name $moved_cells {
+  lassign [[$block findInst $name] getLocation] x y
+  puts "ECO: $name legalized at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
 check_placement -verbose
 

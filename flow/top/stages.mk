@@ -1,6 +1,7 @@
 # Later stages of the top, each run again from the database of the one before
 
 TOP_RESULTS = $(BUILD)/top/results/asap7/ftc_top/base
+TOP_LOGS = $(BUILD)/top/logs/asap7/ftc_top/base
 TOP_PARTITION_GDS = $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/results/asap7/ftc_$(partition)/base/6_final.gds)
 .PHONY: top-cts top-grt top-route top-eco top-mend top-buffer-round top-final top-signoff
 
@@ -37,8 +38,20 @@ top-eco:
 	python3 flow/scripts/partition_port_wires.py $(TOP_PARTITION_SPEF) --min-ohm 1000 --out $(TOP_RESULTS)/5_3_port_wires.txt
 	$(call orfs,top,route run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_slew_rc $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_EXTRACT_ONLY=1)
-	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_slew $(TOP_LATE_VT) \
-	  FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_3_slew FTC_ECO_PORT_WIRES=$(TOP_RESULTS)/5_3_port_wires.txt)
+	# A detailed route that stops on a pin without access point (DRT-1231)
+	# is run again from a new session, at most twice, with that pin's cell
+	# listed to be legalized anew (eco_slew.tcl, FTC_ECO_MOVES)
+	rm -f $(TOP_RESULTS)/5_3_slew.odb $(TOP_RESULTS)/5_3_slew_moves.txt
+	touch $(TOP_RESULTS)/5_3_slew_moves.txt
+	for try in 1 2 3; do \
+	  if $(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=5_3_slew $(TOP_LATE_VT) \
+	    FTC_ECO_SOURCE=5_3_fillcell FTC_ECO_STAGE=5_3_slew FTC_ECO_PORT_WIRES=$(TOP_RESULTS)/5_3_port_wires.txt \
+	    FTC_ECO_MOVES=$(TOP_RESULTS)/5_3_slew_moves.txt); then break; fi; \
+	  pin=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_LOGS)/5_3_slew.log | head -1 | sed 's/^.* Pin //'); \
+	  if [ -z "$$pin" ] || [ $$try -eq 3 ]; then exit 1; fi; \
+	  echo "top-eco: try $$try of 5_3_slew stopped on $$pin without access point; its cell is legalized anew"; \
+	  echo "$${pin%/*}" >> $(TOP_RESULTS)/5_3_slew_moves.txt; \
+	done
 	test -f $(TOP_RESULTS)/5_3_slew.odb
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_3_slew FTC_ECO_STAGE=5_4_eco FTC_ECO_SLVT_SHARE=0.15)
