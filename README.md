@@ -94,7 +94,7 @@ figure that involves them is an estimate.
 | `make top-place` | The top with the partitions as macros |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-eco`, `lane-final`, `lane-final-views`, `lane-signoff` | The lane's later stages, each from the database of the one before, and its sign-off run |
 | `make seq-cts`, `seq-grt`, `seq-route`, `seq-eco`, `seq-final`, `seq-final-views`, `seq-signoff` | The same for the sequencer; its routed repair swaps up to 30% of the cells to SLVT and then applies the swaps listed in `flow/seq/eco_last_swaps.txt` (61 on `seq-route-6`, from its first sign-off) |
-| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`), applies the swaps listed in `flow/top/eco_last_swaps.txt` (empty until sign-off of the new layout asks for swaps), takes the reset synchronizers' flops off the scan chains (`flow/scripts/eco_reset_scan.tcl`), and ends with `make top-mend`: the partitions' masters read again from their views where those changed (`flow/scripts/eco_views.tcl`), the listed repair of `flow/top/eco_mend.txt` (`flow/scripts/eco_mend.tcl`, with the grid's V7 enclosure from `flow/scripts/grid_v7_enclosure.tcl`) and one more look for trunk neighbours; `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
+| `make top-cts`, `top-grt`, `top-route`, `top-eco`, `top-final`, `top-signoff` | The top's later stages, on the partitions' views under `build/`; `top-eco` first runs a routed repair round (`flow/scripts/eco_slew.tcl`: wire buffers and larger drivers for slew, a buffer beside clock pins over the clock-slew limit, delays on port-register leaves beyond the limit, a buffer at each partition output with over 1 kohm of wire inside the partition, and only the touched nets routed again; a detailed route that stops on a pin without access point, DRT-1231, is run again from a new session with that pin's cell legalized elsewhere, at most twice), then swaps up to 15% of the cells to SLVT and lists and applies LVT-to-RVT swaps for the hold misses, without new wires, routes again the nets left too close to the clock trunk (`flow/scripts/eco_reroute.tcl`), applies the swaps listed in `flow/top/eco_last_swaps.txt` (empty until sign-off of the new layout asks for swaps), takes the reset synchronizers' flops off the scan chains (`flow/scripts/eco_reset_scan.tcl`), and ends with `make top-mend`: the partitions' masters read again from their views where those changed (`flow/scripts/eco_views.tcl`), the listed repair of `flow/top/eco_mend.txt` (`flow/scripts/eco_mend.tcl`, with the grid's V7 enclosure from `flow/scripts/grid_v7_enclosure.tcl`) and one more look for trunk neighbours; `make top-buffer-round` repairs with buffers and routes the whole level again (its layout failed sign-off's routing checker on `top-route-7`) |
 | `make seq-synth-timing` (any level) | Setup timing of the synthesized netlist without placement, to judge RTL changes |
 | `make model` | The Murphi models of the message ordering and the sequencer pipeline (outside CI; needs the Debian package `rumur`) |
 
