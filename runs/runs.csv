@@ -106,3 +106,5 @@ top,place,-23.2,-40,-6.8,,,68550,top-route-12 (commit d339448 with seq-route-6 v
 top,cts,-86.7,,4.0,,,,top-route-12 (flow timing; 7396 hold buffers)
 top,grt,-66.9,,7.6,0,,,top-route-12 (flow timing after the global route repair; 703115 um)
 top,route,-65.7,,-18.5,,0,,top-route-12 (flow timing on the extracted detailed route; stopped in the slew round on DRT-1231)
+top,eco,-61.7,,-19.2,,0,,top-route-12 (flow timing after the slew round; routed again with the flop of u_merge/mhit_class[7] legalized anew)
+top,eco,6.6,,,,,,top-route-12 (2068 SLVT swaps; flow timing; the run ended in the hold swaps when its machine was shut down)

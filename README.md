@@ -182,8 +182,11 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   whose lists (`flow/top/eco_mend.txt`) must be written again from its own
   sign-off; the lists name instances of this layout only. Such a rebuild
   was begun (run record `top-route-12`): placed at -23.2 ps, routed with no
-  marker, and stopped in the routed repair, whose detailed route met
-  DRT-1231 on a pin that it had not touched.
+  marker, and its routed repair reached the SLVT round (+6.6 ps in the
+  flow's timing) once the slew round's detailed route, stopped on DRT-1231
+  at a pin that it had not touched, was run again with that pin's flop
+  legalized anew. The run ended there, when the machine that held its
+  databases was shut down.
 - The repaired top's whole recorded `signoff run` ends OPEN (21 passed;
   open only on the workload rate and the partitions' OPEN runs), with hold
   at FF +0.2 ps, which is thin. Its gate-level runs pass 22 of 24 (only
