@@ -82,14 +82,16 @@ top-eco:
 # and the grid's V7 arrays given their M7 enclosure. Then the trunk's
 # neighbours are looked for once more. Ahead of it, the partitions' masters
 # are read again from their current views where those changed
-# (eco_views.tcl).
+# (eco_views.tcl). A new layout of the top, whose instances the list does
+# not name, takes an empty list (TOP_MEND) until its own sign-off gives one.
+TOP_MEND ?= $(CURDIR)/flow/top/eco_mend.txt
 top-mend:
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_views.tcl RUN_LOG_NAME_STEM=5_9_views_def $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_9_reroute FTC_ECO_STAGE=5_9_views FTC_VIEWS_STEP=def)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_views.tcl RUN_LOG_NAME_STEM=5_9_views_odb $(TOP_LATE_VT) \
 	  FTC_ECO_SOURCE=5_9_reroute FTC_ECO_STAGE=5_9_views FTC_VIEWS_STEP=odb)
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_mend.tcl RUN_LOG_NAME_STEM=5_10_mend $(TOP_LATE_VT) NUM_CORES=12 \
-	  FTC_ECO_SOURCE=5_9_views FTC_ECO_STAGE=5_10_mend FTC_ECO_MEND=$(CURDIR)/flow/top/eco_mend.txt)
+	  FTC_ECO_SOURCE=5_9_views FTC_ECO_STAGE=5_10_mend FTC_ECO_MEND=$(TOP_MEND))
 	$(call orfs,top,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_11_reroute $(TOP_LATE_VT) NUM_CORES=12 \
 	  FTC_ECO_SOURCE=5_10_mend FTC_ECO_STAGE=5_11_reroute)
 	cp $(TOP_RESULTS)/5_11_reroute.odb $(TOP_RESULTS)/5_route.odb

@@ -106,7 +106,7 @@ build: `flow/seq/eco_last_swaps_seq-route-4.txt` (three swaps) and
 `make seq-eco` does at commit `3b5d4af`. Their instances exist only in
 those layouts. `flow/top/eco_mend.txt` and `flow/seq/eco_last_swaps.txt`
 name instances of `top-route-11` and `seq-route-6`: a new layout of either
-level needs its lists written again from its own sign-off.
+level needs its lists written again from its own sign-off, and `make top-eco TOP_MEND=FILE` takes another list (an empty file for a first pass).
 
 `build/` may be a link to a folder elsewhere. The tools the project needs are
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
