@@ -97,3 +97,16 @@ traced through their buffers by a script, and no shift simulation has run.
 Note that the floorplan check's chain trace follows only the first buffer on
 a net, so on the routed database it stops early (170 and 24 flops). It is
 correct on the placed database, which is what CI checks.
+
+Rebuilt on a new machine
+------------------------
+
+On 2026-12-28 the build folder was lost with the machine that held it, and
+the lane was laid out again from the checkout at ``c626885`` (RTL of
+``d339448``) with ``make lane-place lane-cts lane-grt lane-route lane-eco
+lane-final lane-final-views NUM_CORES=4`` (36 min). The routed repair read
+the same -10.9 ps and made the same 73 Vt swaps. Its ``signoff run
+signoff/ftc_lane.toml -j 3`` (not recorded) ends OPEN with 22 checks passed,
+``record`` among them, and the figures of ``runs/signoff.csv`` unchanged:
+setup +5.717 ps at SS, hold +6.915 ps at FF, 13,392 cells from synthesis,
+2,288.45 um2 of cells and 117,532 um of wire.

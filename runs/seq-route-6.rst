@@ -86,3 +86,18 @@ The sequencer's abstract differs from that of ``seq-route-5`` only in its
 Vt-implant obstructions, which reach 0.27 um higher; its pins and outline
 are the same, so the top keeps its routing to them (run record
 ``top-route-11``).
+
+Rebuilt on a new machine
+------------------------
+
+On 2026-12-28 the build folder was lost with the machine that held it, and
+the sequencer was laid out again from the checkout at ``c626885`` with the
+same ``make`` targets at twelve threads (95 min). Each stage read as above:
+-127.7 ps and +1.8 ps on the extracted route, 23,450 SLVT swaps to
+-7.7 ps, then the 61 listed swaps. Its ``signoff run signoff/ftc_seq.toml
+-D root=build/seq -j 3`` (not recorded; 81 min beside the top's flow) ends
+OPEN with 22 checks passed, ``record`` among them, and the figures of
+``runs/signoff.csv`` unchanged: setup +3.719 ps at SS, hold +2.518 ps at FF,
+70,549 cells from synthesis, 10,569.7 um2 of cells and 519,477 um of wire.
+So the list ``flow/seq/eco_last_swaps.txt`` applies to a rebuild from this
+checkout as it stands.
