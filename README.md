@@ -186,7 +186,10 @@ design, floorplan, clocking, resets, BIST and scan plan, budgets),
   flow's timing) once the slew round's detailed route, stopped on DRT-1231
   at a pin that it had not touched, was run again with that pin's flop
   legalized anew. The run ended there, when the machine that held its
-  databases was shut down.
+  databases was shut down. A second rebuild from rebuilt partitions
+  (run record `top-route-13`) repeated it exactly through the slew round,
+  whose retry `make top-eco` now makes by itself; it was not carried
+  further.
 - The repaired top's whole recorded `signoff run` ends OPEN (21 passed;
   open only on the workload rate and the partitions' OPEN runs), with hold
   at FF +0.2 ps, which is thin. Its gate-level runs pass 22 of 24 (only
