@@ -48,7 +48,8 @@ Try 2 of ``5_3_slew``, from a new session, took the flop off
 (389.664, 59.4) um and legalized it at (397.548, 58.59) um; 472 new,
 resized or moved cells and 924 nets were routed again to 0 violations, and
 the flow then read -61.7 ps setup, -19.2 ps hold and 12 slew misses, as in
-``top-route-12``. The run was in the SLVT round (``5_4_eco``) when this
-record was written, and the session that ran it ended before the rest of
-the routed repair. Not done: ``5_4`` to ``5_11``, the GDS, a mend list
-written from this layout's sign-off, and sign-off.
+``top-route-12``. The SLVT round repeated too (2,068 swaps, +6.6 ps setup
+in the flow's timing). The run was stopped in the hold list that follows,
+at the end of the session that ran it. Not done: the hold swaps and
+``5_6`` to ``5_11``, the GDS, a mend list written from this layout's
+sign-off, and sign-off.
