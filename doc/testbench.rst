@@ -249,7 +249,9 @@ name that the run does not have fails the run.
      - R11
    * - ``+test=directed_a``
      - Four probes of one object waiting for line 9, then 20 beats of other
-       objects back to back. A ZIP header across the first segment's end,
+       objects back to back. The same object with its probe of pending slot
+       0 waiting for lines 10 to 12, so that line 9 finds only the probes of
+       slots 1 to 3 ready. A ZIP header across the first segment's end,
        with other beats between the two pieces of line 45, and lines 48 and
        47 in reverse order. Five ranking cases. A PE file with ``e_lfanew``
        past its end, a ZIP entry whose next header lies past 2^20, a chain of
@@ -375,6 +377,15 @@ are loaded.
      - S at 0 hits ``FAN0`` (A = 16) and creates S at 80 and 64. They create
        S at 264, 256 and 272, 260, which hit ``GRP0`` to ``GRP3`` (priority 2)
        and each create a probe 2000 bytes on, past the 400-byte end.
+     - class 0x66, rule 12, step 10, truncated
+   * - Three probes on line 9, the fourth later
+     - As above, but ``FAN1`` holds A = 84, so its first child is S at 340
+       (``GRP2``, lines 10 to 12) in place of 264. ``FAN1``'s children are
+       created after it frees pending slot 0, so S at 340 takes slot 0 and
+       S at 256, 272 and 260 take slots 1 to 3 whichever of ``FAN1`` and
+       ``FAN2`` resolves first. The check of line 9 decides slots 1 to 3 and
+       not slot 0, the one case in which the issue queue places the entry of
+       slot 3 after exactly two earlier decisions of slots 1 and 2.
      - class 0x66, rule 12, step 10, truncated
    * - Line 45 in two pieces
      - S at 0 hits ``SEG0`` and jumps to the ZIP header at 1440 (A = 20,

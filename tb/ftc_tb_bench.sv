@@ -1931,6 +1931,7 @@ package ftc_tb_bench_pkg;
     task test_directed_a();
       ftc_object objects [$];
       ftc_object fan;
+      ftc_object fan_left_late;
       ftc_object segment;
       ftc_object fillers [$];
       ftc_object ranks [$];
@@ -1942,6 +1943,7 @@ package ftc_tb_bench_pkg;
       stage_directed();
       top = anchor_span - 1;
       fan = make_fan();
+      fan_left_late = make_fan(1);
       segment = make_segment_case();
       ranks.push_back(make_rank_case(1, 1, 0, 8, top, 8'h71, 1, 1, 1, 0, 8'h72, 8'h71));
       ranks.push_back(make_rank_case(2, 1, 0, 8, top, 8'h71, 2, 1, 1, 0, 8'h72, 8'h71));
@@ -1953,7 +1955,7 @@ package ftc_tb_bench_pkg;
       ends.push_back(make_chain());
       for (int i = 0; i < 32; i++)
         fillers.push_back(make_plain(between(49, 64)));
-      objects = {fan, segment};
+      objects = {fan, fan_left_late, segment};
       foreach (ranks[i])
         objects.push_back(ranks[i]);
       foreach (ends[i])
@@ -1978,6 +1980,19 @@ package ftc_tb_bench_pkg;
       for (int i = 0; i < 10; i++)
         script_send(fillers[i], 0);
       script_send(fan, 0);
+
+      // R1 again with the probe of pending slot 0 waiting for lines 10 to
+      // 12, so that line 9 finds the probes of slots 1 to 3 ready without it
+      $display("[%0d] R1: three probes of one object ready on one beat, the fourth later", cycle);
+      script_send(fan_left_late, 2);
+      script_pause(150);
+      script_send(fan_left_late, 2);
+      script_pause(150);
+      script_send(fan_left_late, 1);
+      script_pause(150);
+      script_send(fan_left_late, 1);
+      script_pause(150);
+      script_send(fan_left_late, 0);
 
       // R2: line 45 in two pieces with other beats between, lines 48 and 47 reversed
       script_send(segment, 2);

@@ -635,20 +635,24 @@ package ftc_tb_pkg;
     stage_key(3, 1, "HITY", 8'h6b, RULE_NONE, 3);
   endfunction
 
-  // Four probes of one object wait for line 9 together
-  function automatic ftc_object make_fan();
+  // Four probes of one object wait for line 9 together. With left_late the
+  // first child of FAN1 lies at 340 instead of 264 and waits for lines 10
+  // to 12, so line 9 finds three of the four ready. That one is the first
+  // probe created after its parent freed pending slot 0, so it is the
+  // check's slot 0 and the three ready ones are slots 1 to 3.
+  function automatic ftc_object make_fan(input bit left_late = 0);
     ftc_object obj;
-    obj = new("fan");
+    obj = new(left_late ? "fan_left_late" : "fan");
     obj.fill_random(400);
     put_text(obj, 0, "FAN0");
     obj.put32(18, 16);
     put_text(obj, 64, "FAN2");
     obj.data[72] = 8'd12;
     put_text(obj, 80, "FAN1");
-    obj.data[88] = 8'd8;
+    obj.data[88] = left_late ? 8'd84 : 8'd8;
     put_text(obj, 256, "GRP0");
     put_text(obj, 260, "GRP1");
-    put_text(obj, 264, "GRP2");
+    put_text(obj, left_late ? 340 : 264, "GRP2");
     put_text(obj, 272, "GRP3");
     for (int line = 0; line < obj.line_count(); line++)
       if (line != 4 && line != 5 && line != 6 && line != 7 && line < 10)
