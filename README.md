@@ -78,7 +78,7 @@ on the south edge.
 | Cells, lane | 19,000 planned, 38,000 in the size check | 13,392 at synthesis with `ANCHOR_SPAN` = 32, the largest accepted | `signoff run` of the lane |
 | Cells, sequencer | 21,000 planned, at most 63,000 in the size check | 70,549 at synthesis, 62,989 without buffers and ties as the size check counts them, 11 under the limit | `seq-route-6` |
 | Cells, top | 12,000 planned | about 26,100 of its own at synthesis | sizing (`runs/sizing.rst`) |
-| Testbench time | twelve runs under 15 s (sign-off allows 40 s) | 12.3 s of CPU (median of four passes of sign-off's build of the bench, one run at a time, load average about 20), of which `port_rules` takes 4.1 s | top testbench, commit `d339448` |
+| Testbench time | twelve runs under 15 s (sign-off allows 40 s) | 12.8 s of CPU (median of four passes of sign-off's build of the bench, one run at a time, load average about 1), of which `port_rules` takes 4.6 s; the bench of `bb6aec7`, measured the same way in turn with it, 12.9 s | top testbench, commit `40a4c5f` |
 | No control output unknown after reset | four-state run | 0 of 1,344 samples unknown | `make four-state` (CI) |
 
 SRAM timing and power rest on the kit's typical-only fakeram views, so every
